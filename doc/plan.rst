@@ -1,0 +1,433 @@
+Speedwell-PPF design plan
+=========================
+
+Speedwell-PPF is the post-decode deblocking and deringing filter of one display
+pipe in a 4K TV SoC. It takes 10-bit 4:2:0 pictures from the decoder's frame
+fetch, together with one side-information record for every 8x8 luma block,
+removes blocking and ringing, and sends the pictures on to the scaler. It is one
+flat hardened level, ``ppf``, built in ASAP7 at 1.0 GHz with 14
+``fakeram_256x128`` macros and about 50,000 standard cells.
+
+The filters follow the AV1 loop filter (AV1 Bitstream and Decoding Process
+Specification, section 7.14) and CDEF (section 7.15), with the changes that this
+plan gives at the superblock-row boundary. The block is a display post-filter,
+so it does not have to match a decoder's in-loop output. This document and the
+reference model ``model/ppf.py`` define its exact result, and where the two
+disagree the model is corrected. What is seen at the ports and registers is in
+the interface specification (``doc/interface.rst``).
+
+Pictures and stream order
+-------------------------
+
+A picture is ``W`` luma samples wide and ``H`` rows high, with ``W`` from 64 to
+3,840 and ``H`` from 16 to 4,096, both multiples of 8. Chroma planes (Cb, then
+Cr) are ``W/2`` by ``H/2``. Samples are unsigned 10-bit values.
+
+The picture is cut into superblock rows of 64 luma rows. There are
+``NSB = ceil(H/64)`` of them, and the last one is ``H - 64 (NSB-1)`` rows high
+(8 to 64). A superblock row is sent as ``NS = W/8`` column strips from left to
+right. Strip ``k`` of superblock row ``s`` holds luma columns ``8k`` to ``8k+7``
+of each of its rows from top to bottom, then Cb columns ``4k`` to ``4k+3`` of
+each of its chroma rows, then the same Cr columns. A beat carries four
+horizontally adjacent samples of one row, the leftmost in bits 9:0. A luma row
+of a strip is two beats (left half first) and a chroma row is one beat, so a
+full strip is 128 + 32 + 32 = 192 beats and a strip of an ``h``-row superblock
+row is ``2h + h/2 + h/2 = 3h`` beats.
+
+Side information is one 64-bit record for each 8x8 luma block, in the order in
+which the blocks appear in the pixel stream: for each superblock row, for each
+strip, the strip's block rows from top to bottom. A strip of an ``h``-row
+superblock row has ``h/8`` records. Chroma uses the co-located luma block's
+record. The record layout is in the interface specification.
+
+Processing order
+----------------
+
+The result is defined by the following sequence, applied to one superblock row
+``s`` at a time, ``s = 0 .. NSB-1``, for every plane. Rows of earlier
+superblock rows are referred to as *above rows*.
+
+1. Vertical edges of the superblock row are filtered, row by row, from left to
+   right (section `Deblocking`_).
+2. Horizontal edges of the superblock row are filtered from top to bottom. The
+   first is the superblock-row boundary at luma row ``64s`` (chroma row
+   ``32s``), for ``s > 0`` only, whose upper side is the final, deringed above
+   rows. The result is the *deblocked* superblock row. Its last two luma rows
+   and last two rows of each chroma plane, as deblocked, are kept as the
+   *deringer's above rows* for superblock row ``s + 1``.
+3. Every 8x8 luma block of the deblocked superblock row, and every co-located
+   4x4 block of each chroma plane, is deringed (section `Deringing`_). The
+   deringer reads only deblocked samples: those of this superblock row and the
+   two kept rows of superblock row ``s - 1`` above it (not the rows that step 2
+   changed at the boundary). Rows below the superblock row, rows above the
+   picture and columns outside the picture are unavailable.
+4. The deringed superblock row is written back. Its last four luma rows and
+   last two rows of each chroma plane stay open: the boundary filter of
+   superblock row ``s + 1`` changes up to three of the luma rows and two of the
+   chroma rows. The last superblock row has no boundary below it.
+
+All filters of one step read the values that the earlier filters of the same
+step wrote, in the order given. With consistent side information the filters
+of one step never overlap; the order only matters when the records disagree.
+
+Deblocking
+----------
+
+Edges lie on a 4-sample luma grid. Each record flags the edges on its block's
+left side and top side, and through its middle, for each half of the side
+(interface specification, "Side-information record"). The left picture column
+and the top picture row are never edges.
+
+Edge segments
+~~~~~~~~~~~~~
+
+A luma edge segment is four samples long. For block ``B`` at strip ``k`` and
+block row ``m`` of superblock row ``s``, and half ``g`` (0 for the upper or left
+half, 1 for the lower or right half):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - exists when
+     - side P
+     - quadrant of P
+     - quadrant of Q
+   * - left, ``x = 8k``
+     - ``k > 0`` and ``edge_left[g]``
+     - block ``(k-1, m)``
+     - TR (g=0), BR (g=1)
+     - TL, BL of B
+   * - vertical middle, ``x = 8k+4``
+     - ``edge_vmid[g]``
+     - B itself
+     - TL, BL
+     - TR, BR
+   * - top, ``y = 64s + 8m``
+     - row ``> 0`` and ``edge_top[g]``
+     - block ``(k, m-1)``; for ``m = 0`` the last block row of strip ``k`` in
+       superblock row ``s - 1``
+     - BL (g=0), BR (g=1)
+     - TL, TR of B
+   * - horizontal middle, ``y = 64s+8m+4``
+     - ``edge_hmid[g]``
+     - B itself
+     - TL, TR
+     - BL, BR
+
+The quadrants TL, TR, BL, BR are the 4x4 quarters of a block, and
+``coded[q]`` is the record's coded-coefficient flag of quadrant ``q``.
+
+Boundary strength ``bs`` of a segment between P and Q is 2 when either block is
+intra, else 1 when either quadrant has coded coefficients, the reference
+indices differ, or either motion-vector component differs by 4 or more
+(quarter-sample units), else 0. A middle segment has P = Q, so only the intra
+flag and the two quadrants' coded flags count.
+
+A segment is filtered when it exists, ``bs > 0`` and its level ``lvl > 0``:
+
+``lvl = min(63, ((qp_P + qp_Q + 1) >> 1) + (bs == 2 ? INTRA_DELTA : 0))``
+
+where ``INTRA_DELTA`` is a configuration field (0 to 15).
+
+The filter length comes from the transform extents on both sides. The extent of
+a side is 4 when that block has a middle edge in the same direction on the same
+half (``edge_vmid[g]`` for vertical edges, ``edge_hmid[g]`` for horizontal
+ones), else it is given by the record's ``tx_w`` (vertical edges) or ``tx_h``
+(horizontal edges): code 0 is 4, code 1 is 8, codes 2 and 3 are 16. With
+``e = min(extent_P, extent_Q)`` the luma filter length is 4 for ``e = 4``, 8
+for ``e = 8`` and 14 for ``e = 16``. A middle segment always has length 4. The
+top segment at ``m = 0`` of a superblock row with ``s > 0`` is the
+superblock-row boundary, and its length is at most 8.
+
+A chroma edge lies on a 4-sample chroma grid and covers a whole 4-sample side
+of the co-located chroma block. Chroma blocks have no middle edges. The chroma
+edge on the left (top) of block B exists when ``edge_left[0] | edge_left[1]``
+(``edge_top[0] | edge_top[1]``) and, for the top edge, the row is not the
+picture's first. Its ``bs`` is the larger of the two luma segments' ``bs``
+values, computed whether or not those segments exist, and its level uses the
+same formula. Its length is 6 when ``min(tx_P, tx_Q) >= 2`` for the record
+codes in that direction (``tx_w`` or ``tx_h``), else 4, and at the
+superblock-row boundary it is 4.
+
+Edge filter
+~~~~~~~~~~~
+
+The filter across one line of an edge is that of AV1 section 7.14.6, for
+``BitDepth = 10``. The samples on the two sides are ``p0 .. p6`` (nearest
+first) and ``q0 .. q6``. From the level and the configuration field
+``SHARPNESS`` (0 to 7):
+
+- ``shift = SHARPNESS > 4 ? 2 : (SHARPNESS > 0 ? 1 : 0)``
+- ``limit = SHARPNESS > 0 ? clip(1, 9 - SHARPNESS, lvl >> shift) : max(1, lvl >> shift)``
+- ``blimit = 2 (lvl + 2) + limit``, ``thresh = lvl >> 4``
+- ``L = limit << 2``, ``B = blimit << 2``, ``T = thresh << 2``, ``F = 4``
+
+Masks, with ``|a|`` the absolute difference:
+
+- ``hev = |p1-p0| > T or |q1-q0| > T``
+- ``base = |p1-p0| <= L and |q1-q0| <= L and 2|p0-q0| + (|p1-q1| >> 1) <= B``
+- length 4: ``filter = base``; length 6: ``base`` and ``|p2-p1|, |q2-q1| <= L``;
+  lengths 8 and 14: ``base`` and ``|p3-p2|, |p2-p1|, |q2-q1|, |q3-q2| <= L``
+- length 6: ``flat = |p1-p0|, |q1-q0|, |p2-p0|, |q2-q0| <= F``; lengths 8 and
+  14: the same and ``|p3-p0|, |q3-q0| <= F``
+- length 14: ``flat2 = |p4-p0|, |q4-q0|, |p5-p0|, |q5-q0|, |p6-p0|, |q6-q0| <= F``
+
+Then, with no filtering when ``filter`` is false:
+
+- length 4, or not ``flat``: the narrow filter;
+- length 6 or 8, or length 14 without ``flat2``: the wide filter with
+  ``log2Size = 3``;
+- length 14 with ``flat2``: the wide filter with ``log2Size = 4``.
+
+The narrow filter, in signed arithmetic with ``c(x) = clip(-512, 511, x)``,
+``ps_i = p_i - 512`` and ``qs_i = q_i - 512``:
+
+::
+
+   f  = hev ? c(ps1 - qs1) : 0
+   f  = c(f + 3 (qs0 - ps0))
+   f1 = c(f + 4) >> 3
+   f2 = c(f + 3) >> 3
+   q0' = c(qs0 - f1) + 512
+   p0' = c(ps0 + f2) + 512
+   if not hev:
+       f  = (f1 + 1) >> 1
+       q1' = c(qs1 - f) + 512
+       p1' = c(ps1 + f) + 512
+
+Shifts of negative values are arithmetic. The wide filter sets, with
+``n = 6`` for ``log2Size = 4``, ``n = 3`` for luma length 8 and ``n = 2`` for
+chroma length 6, ``n2 = 0`` for luma length 8 and 1 otherwise, and
+``S[-1-i] = p_i``, ``S[i] = q_i``:
+
+::
+
+   for i in -n .. n-1:
+       t = sum over j in -n .. n of S[clip(-(n+1), n, i+j)] * (|j| <= n2 ? 2 : 1)
+       S'[i] = (t + (1 << (log2Size-1))) >> log2Size
+
+The 14-tap filter (``n = 6``) reads seven samples on each side and changes six.
+The 8-tap filter reads four and changes three, and the 4-tap filter reads two
+and changes up to two.
+
+Deringing
+---------
+
+The deringer is the constrained directional enhancement filter of AV1 section
+7.15 for ``BitDepth = 10``.
+
+Direction search
+~~~~~~~~~~~~~~~~
+
+For each deblocked 8x8 luma block, with ``x(i,j) = (pixel >> 2) - 128`` at row
+``i`` and column ``j`` of the block, the eight partial-sum lines and their costs
+are those of AV1 section 7.15.2 (``cdef_direction_process``), with
+``Div_Table = [0, 840, 420, 280, 210, 168, 140, 120, 105]``. The direction
+``dir`` is the first index of the largest cost, and
+``var = (cost[dir] - cost[(dir + 4) & 7]) >> 10``. Every sample of the block is
+available to the search, so unavailable neighbours do not affect it.
+
+Filter
+~~~~~~
+
+Each block has the strengths of its own record: ``y_pri`` (0 to 15),
+``y_sec`` (codes 0 to 3 mean 0, 1, 2 and 4), ``uv_pri`` and ``uv_sec`` the same
+for chroma, and ``bypass``. The configuration field ``DAMPING`` (0 to 3) gives
+``CdefDamping = DAMPING + 3``.
+
+- Luma: ``pri = y_pri << 2``; if ``pri > 0``, ``pri`` is adjusted by the
+  variance: ``vs = (var >> 6) ? min(floor(log2(var >> 6)), 12) : 0`` and
+  ``pri = var ? (pri (4 + vs) + 8) >> 4 : 0``. ``sec = y_sec' << 2``,
+  ``damping = CdefDamping + 2``.
+- Chroma (each plane): ``pri = uv_pri << 2``, ``sec = uv_sec' << 2``,
+  ``damping = CdefDamping + 1``, and the luma block's direction.
+- ``dir`` is forced to 0 when the plane's unadjusted primary strength is 0.
+- The block is passed unchanged when ``bypass`` is set, when the deringer is
+  switched off (``CDEF_EN`` is 0), or when both its ``pri`` and ``sec`` are 0
+  (``pri`` after the variance adjustment, for luma).
+
+Otherwise every sample ``x`` of the block becomes, as in AV1 section 7.15.3,
+
+::
+
+   sum = 0; mx = x; mn = x
+   for k in 0, 1:
+       for sign in -1, +1:
+           p = at(x + sign * Dir[dir][k])            # primary tap
+           if available: sum += Pri[(pri >> 2) & 1][k] * constrain(p - x, pri, damping)
+                         mx = max(mx, p); mn = min(mn, p)
+           for d in dir - 2, dir + 2 (mod 8):         # secondary taps
+               s = at(x + sign * Dir[d][k])
+               if available: sum += Sec[k] * constrain(s - x, sec, damping)
+                             mx = max(mx, s); mn = min(mn, s)
+   y = clip(mn, mx, x + ((8 + sum - (sum < 0)) >> 4))
+
+with ``Pri = [[4, 2], [3, 3]]``, ``Sec = [2, 1]``, the (row, column) offsets
+
+::
+
+   Dir = [[(-1, 1), (-2, 2)], [(0, 1), (-1, 2)], [(0, 1), (0, 2)], [(0, 1), (1, 2)],
+          [(1, 1), (2, 2)],   [(1, 0), (2, 1)],  [(1, 0), (2, 0)], [(1, 0), (2, -1)]]
+
+and ``constrain(d, t, damping) = 0`` for ``t = 0``, else
+``sign(d) * min(|d|, max(0, t - (|d| >> max(0, damping - floor(log2 t)))))``.
+Chroma uses the same offsets in chroma samples.
+
+A tap is available when it lies inside the picture, not below the current
+superblock row, and not above the picture's first row. Above the current
+superblock row it reads the deringer's above rows (section `Processing
+order`_), and beside the current block it reads the deblocked, not deringed,
+neighbour.
+
+Output order
+------------
+
+The output stream has the input's strip format, shifted up by four luma rows
+and two chroma rows, because the last rows of a superblock row are finished
+only by the boundary filter of the next one. Output superblock row ``s``, for
+``s = 0 .. NSB``, has ``NS`` strips. Strip ``k`` holds, for columns of strip
+``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output row
+     - luma rows
+     - rows of each chroma plane
+     - beats a strip
+   * - ``s = 0``
+     - ``0`` to ``h0 - 5``
+     - ``0`` to ``h0/2 - 3``
+     - ``3 h0 - 12``
+   * - ``0 < s < NSB``
+     - ``64s - 4`` to ``64s + hs - 5``
+     - ``32s - 2`` to ``32s + hs/2 - 3``
+     - ``3 hs``
+   * - ``s = NSB`` (flush)
+     - ``H - 4`` to ``H - 1``
+     - ``H/2 - 2`` to ``H/2 - 1``
+     - 12
+
+where ``hs`` is the height of superblock row ``s``. Within a strip the order is
+luma rows, then Cb rows, then Cr rows, each from top to bottom, two beats a
+luma row. The fourth luma row above a boundary (``64s - 4``) is not changed by
+the 8-tap boundary filter but is held back with the other three, so that luma
+and chroma stay co-sited in every strip. A frame of ``W x H`` therefore gives
+exactly the ``3WH/8`` beats of its input, with ``pix_out_sof`` on the first.
+
+Units and pipeline
+------------------
+
+The pipeline moves one 4-sample beat a cycle through every pass
+(``LANES = 4``). Every internal stream is a 40-bit beat with ``valid`` and
+``ready``, in strip order, and every unit tracks the position in the frame with
+its own counters from the applied configuration. Frames never overlap, so each
+unit starts a frame in its initial state and returns to it after the frame's
+last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - frame control
+     - ``ppf_frame_ctrl``
+     - pixel input register, beat count, pairing and realignment with the
+       unpacker, frame abort, frame activity, root clock-gate enables
+   * - side-information unpacker
+     - ``ppf_side_unpack``
+     - record input register, record queue (two strips beyond the current
+       one), the side-information line buffer ``u_lb_side``, edge segments,
+       boundary strength, levels and lengths, deringing fields
+   * - vertical-edge pass
+     - ``ppf_dbk_vert``
+     - strip store of one strip; filters the edge between strips ``k-1`` and
+       ``k`` and the middle edges of ``k``, and sends strip ``k-1`` on
+   * - line-buffer controller
+     - ``ppf_linebuf``
+     - the 13 line-buffer macros; puts the above rows in front of each plane of
+       a strip, keeps the deblocked and deringed bottom rows, gives the
+       deringer its above rows, removes the held rows from the output and
+       sends the flush
+   * - horizontal-edge pass
+     - ``ppf_dbk_horz``
+     - a window of rows down each strip; filters the horizontal edges
+   * - direction search
+     - ``ppf_cdef_dir``
+     - direction and variance of each deblocked 8x8 luma block
+   * - directional filter
+     - ``ppf_cdef_filter``
+     - strip store of one strip plus two columns each side; deringing
+   * - output stage
+     - ``ppf_out``
+     - four-beat output queue, ``pix_out_sof``, end of frame
+   * - APB registers
+     - ``ppf_apb_regs``
+     - registers of the interface specification, in ``apb_clk``
+   * - configuration crossing
+     - ``ppf_cfg_sync``
+     - committed set into ``core_clk``, events and status back
+   * - wrappers
+     - ``ppf_sram_256x128``, ``ppf_clock_gate``, ``ppf_sync``,
+       ``ppf_reset_sync``
+     - macro, ICG cell, two-flop synchronizer, reset synchronizer
+
+Stream shapes
+~~~~~~~~~~~~~
+
+For a strip of superblock row ``s`` with ``h`` rows (``h = 0`` for the flush
+row ``s = NSB``), with ``A = 4`` luma and ``a = 2`` chroma above rows for
+``s > 0`` and none for ``s = 0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - from, to
+     - beats of one strip
+   * - input
+     - frame control to vertical pass
+     - ``2h`` luma, ``h/2`` Cb, ``h/2`` Cr (``s < NSB`` only)
+   * - vertical output
+     - vertical pass to line buffer
+     - as the input
+   * - horizontal input and output
+     - line buffer to horizontal pass, horizontal pass on
+     - ``2A + 2h`` luma, ``a + h/2`` Cb, ``a + h/2`` Cr; the above rows of each
+       plane come first
+   * - deringer output
+     - directional filter to line buffer
+     - as the horizontal output
+   * - final
+     - line buffer to output stage
+     - the deringer output (or the horizontal output while ``CDEF_EN`` is 0)
+       without its last four luma and last two chroma rows of each plane, for
+       ``s < NSB``; the flush row whole
+
+Parameter words
+~~~~~~~~~~~~~~~
+
+The unpacker sends one parameter word a strip to each pass that needs one,
+for superblock rows ``s < NSB``. A segment field is 9 bits: bit 8 ``on`` (the
+segment exists, ``bs > 0`` and ``lvl > 0``), bits 7:6 the length (0: 4 taps,
+1: 6, 2: 8, 3: 14) and bits 5:0 ``lvl``. Block row ``m`` of the strip uses bits
+``45m + 44`` to ``45m`` of a 360-bit edge word, and bits ``13m + 12`` to ``13m``
+of the 104-bit deringing word. Block rows beyond ``h/8`` are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits of block row ``m`` (from 0)
+   * - vertical (360 bits)
+     - 8:0 left edge, rows 0 to 3; 17:9 left edge, rows 4 to 7; 26:18 middle,
+       rows 0 to 3; 35:27 middle, rows 4 to 7; 44:36 chroma left edge
+   * - horizontal (360 bits)
+     - 8:0 top edge, columns 0 to 3; 17:9 top edge, columns 4 to 7; 26:18
+       middle, columns 0 to 3; 35:27 middle, columns 4 to 7; 44:36 chroma top
+       edge
+   * - deringing (104 bits)
+     - 3:0 ``y_pri``; 5:4 ``y_sec`` code; 9:6 ``uv_pri``; 11:10 ``uv_sec``
+       code; 12 ``bypass``
