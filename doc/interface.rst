@@ -274,7 +274,10 @@ frame, ended by the next ``pix_out_sof``. How many of its beats reach the port
 is not specified; all of them are in the correct order and are correct for the
 records that the block used. Every event in this section that drops or aborts
 anything adds one to ``RESYNC_COUNT`` and sets ``IRQ_STATUS.RESYNC``. Dropping a
-frame under rules 2 and 3 counts once per frame.
+frame under rules 2 and 3 counts once per frame, and so does discarding the
+extra records or beats after one frame. The discarding that follows a core
+reset is not counted. The block accepts the next frame's records while the
+current frame runs, whenever its record queue has room.
 
 Registers
 ---------
@@ -360,8 +363,11 @@ committed during a frame applies from the next frame that starts after the
 current one, its flush included, has left.
 
 A commit while ``PENDING`` is set completes with ``apb_pslverr`` and is
-ignored. A commit whose ``SIZE`` is out of range sets ``IRQ_STATUS.CFG_ERROR``
-and is ignored.
+ignored. A commit whose ``SIZE`` is out of range (not a multiple of 8, or
+outside the ranges above) completes without error, sets
+``IRQ_STATUS.CFG_ERROR`` and is otherwise ignored. ``SIZE`` itself keeps any
+value written to its fields. ``FRAME_COUNT`` counts every frame that finishes,
+aborted ones included; a frame cut by a core reset does not finish.
 
 Resets
 ------
@@ -375,13 +381,17 @@ asynchronous reset. In this document a domain *is in reset* while its
 synchronized reset is asserted.
 
 While the core domain is in reset, ``pix_in_ready``, ``side_in_ready`` and
-``pix_out_valid`` are low. A core reset alone discards every beat and record in
+``pix_out_valid`` are low. They fall at most four ``core_clk`` edges after
+``core_rst_n`` falls, and the first cycle after the reset ends is the first
+cycle in which the synchronized reset is released. A core reset alone discards every beat and record in
 the block and the applied configuration, but keeps the APB registers and their
 counters. After it, the core fetches the last committed set from the APB domain
 before ``pix_in_ready`` rises, and realigns as described above. If no set was
 ever committed, it stays disabled.
 
 While the APB domain is in reset, ``apb_pready`` and ``apb_irq`` are low. An
+access that is under way when the reset ends completes normally in the access
+phase that follows, one wait state later. An
 APB reset alone returns the registers and counters to their reset values. The
 core finishes the frame that it holds with the set that it has, then applies
 the reset values (``ENABLE`` = 0) and accepts no further frame until a new set
