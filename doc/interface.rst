@@ -260,13 +260,20 @@ to the first ``pix_in_sof``.
 While a frame runs the block checks both counts:
 
 - A ``side_in_sof`` record where a record of the running frame is needed means
-  the frame has lost records. The frame is *aborted* when its pixels reach the
-  missing record.
+  the frame has lost records. The frame is *aborted* once the block has taken
+  the records before the missing one, which can be up to a strip before its
+  pixels reach the missing record.
 - A ``pix_in_sof`` before the frame's last beat aborts the frame at once. That
   ``pix_in_sof`` is kept and starts the next pairing.
 - A record without ``side_in_sof`` after the frame's last record, and a beat
   without ``pix_in_sof`` after its last beat, are discarded up to the next
   ``side_in_sof`` or ``pix_in_sof``. The frame itself completes normally.
+
+A queued record frame that no pixel frame matches is only dropped when the
+next ``pix_in_sof`` is offered (rule 2). If such a frame is larger than the
+record queue, the queue fills and ``side_in_ready`` stays low until then, so a
+source that waits for ``side_in_ready`` before it offers ``pix_in_sof`` stops.
+This happens only after a source has broken the ordering rule above.
 
 An aborted frame's data is discarded everywhere but in the four-beat output
 queue, and the frame counts as finished. The scaler therefore sees a short
@@ -363,7 +370,7 @@ committed during a frame applies from the next frame that starts after the
 current one, its flush included, has left.
 
 A commit while ``PENDING`` is set completes with ``apb_pslverr`` and is
-ignored. A commit whose ``SIZE`` is out of range (not a multiple of 8, or
+ignored, whatever its ``SIZE``. A commit whose ``SIZE`` is out of range (not a multiple of 8, or
 outside the ranges above) completes without error, sets
 ``IRQ_STATUS.CFG_ERROR`` and is otherwise ignored. ``SIZE`` itself keeps any
 value written to its fields. ``FRAME_COUNT`` counts every frame that finishes,
