@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ppf_func.sdc"
+      "constraints/ppf_flow.sdc"
     ]
   },
   "goal": {

@@ -1,8 +1,6 @@
 // Speedwell-PPF top level
 
-module ppf #(
-  parameter int LANES = 4
-) (
+module ppf (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        apb_clk,

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# CI checks: model tests, sign-off's function group, the flow through placement and the floorplan check
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    echo "== $name: pass ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Reference model
+step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Lock, design rules, bench and mutants on the RTL
+step function signoff run signoff/ppf.toml --only lock,design,bench,mutants
+
+# Flow through global placement, then the early sign-off and the floorplan check on its database
+step flow make place-gp
+step early make early-gp
+step floorplan make check-floorplan-gp
+step floorplan-selftest make check-floorplan-selftest
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

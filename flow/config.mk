@@ -1,0 +1,40 @@
+# Speedwell-PPF flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = ppf
+export DESIGN_NICKNAME = ppf
+export PLATFORM        = asap7
+
+# Sources, libraries and synthesis
+include $(PROJECT_ROOT)/flow/synth.mk
+
+# Floorplan
+# The outline is frozen with the RTL, so the flow reads the committed result of scripts/floorplan.py.
+include $(PROJECT_ROOT)/flow/outline.mk
+export MAKE_TRACKS          = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS       = $(PROJECT_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export PDN_TCL              = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/check_floorplan_db.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export SKIP_REPORT_METRICS    = 1
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_constraints.tcl
+export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_place_db.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export TNS_END_PERCENT        = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,100 @@
+# PPF flow targets
+
+FLOW_BUILD   ?= $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/ppf/base
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/ppf/base
+PLACED_GP_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
+FLOW_CORES   ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. Clock gates are freed, and
+# DFFHQx4 stays barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(if $(PPF_RTL),PPF_RTL="$(PPF_RTL)")
+
+RTL_FILES = $(or $(PPF_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+SYNTH_INPUTS       = $(RTL_FILES) flow/synth.mk flow/synth.tcl
+CONSTRAINTS_INPUTS = constraints/ppf_flow.sdc
+FLOORPLAN_INPUTS   = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+	flow/pdn.tcl flow/check_floorplan_db.tcl
+PLACE_GP_INPUTS    = flow/check_constraints.tcl
+PLACE_INPUTS       = flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
+
+.PHONY: synth outline floorplan place-gp place place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
+	FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place-gp: $(PLACED_GP_ODB)
+place: $(PLACED_ODB)
+
+# Stamp inputs by content
+# A stamp is rewritten only when the hash of its inputs changes, so a touched but unchanged file reruns nothing.
+$(FLOW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $($(shell echo $* | tr a-z- A-Z_)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+# Synthesize
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
+	rm -f $(FLOW_RESULTS)/1_*
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# Load the netlist with the constraints
+# A change to the constraints alone reloads the netlist without running Yosys again.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/constraints.sha
+	cp constraints/ppf_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@if grep -E "\[WARNING STA-[0-9]+\] .*not found" $(FLOW_LOGS)/1_synth.log; then \
+		echo "flow: a constraint matches nothing"; rm -f $@; exit 1; fi
+	python3 scripts/count_cells.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FLOW_BUILD)/cells_per_unit.txt
+
+# Derive the outline
+# Run once the netlist is final for the trial, then commit flow/outline.mk.
+outline: $(FLOW_RESULTS)/1_synth.odb
+	python3 scripts/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --output flow/outline.mk
+
+# Floorplan
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# Place globally
+$(PLACED_GP_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place-gp.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and place in detail
+$(PLACED_ODB): $(PLACED_GP_ODB) $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Draw the placed layout
+place-image: $(PLACED_ODB)
+	echo "read_db $(PLACED_ODB)" > $(FLOW_BUILD)/write_place_def.tcl
+	echo "write_def $(FLOW_BUILD)/3_place.def" >> $(FLOW_BUILD)/write_place_def.tcl
+	openroad -no_init -exit $(FLOW_BUILD)/write_place_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
+	cd $(FLOW_BUILD) && klayout -zz -rd def_file=$(FLOW_BUILD)/3_place.def -rd image_file=$(FLOW_BUILD)/3_place.png \
+		-r $(abspath flow/place_image.py)
+
+# Check the placed database against the floorplan
+check-floorplan-gp: $(PLACED_GP_ODB)
+	python3 scripts/check_floorplan.py --odb $(PLACED_GP_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
+
+check-floorplan: $(PLACED_ODB)
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
+
+# Show that the check fails on a cell in the keep-out
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 scripts/check_floorplan.py --def tests/cases/keepout_violation.def --config flow/config.mk \
+		> $(FLOW_BUILD)/check_floorplan_selftest.log; status=$$?; cat $(FLOW_BUILD)/check_floorplan_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-selftest: the check passed a cell in the keep-out"; exit 1; fi; \
+	if ! grep -q "^FAIL: no cell or macro in the" $(FLOW_BUILD)/check_floorplan_selftest.log; then \
+		echo "check-floorplan-selftest: the check failed, but not on the keep-out"; exit 1; fi; \
+	echo "check-floorplan-selftest: the check failed on the keep-out, as expected"

@@ -1,0 +1,62 @@
+# PPF synthesis
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Map with the primary Vt only
+# Repair swaps cells to SLVT later where a path needs it, which keeps the SLVT share low.
+set primary_libs {}
+foreach lib $::env(LIB_FILES) {
+  if { [string match "*_SLVT_*" $lib] } {
+    continue
+  }
+  lappend primary_libs $lib
+}
+set primary_lib_args {}
+foreach lib $primary_libs {
+  lappend primary_lib_args -liberty $lib
+}
+set sequential_lib [lsearch -inline -glob $primary_libs "*_SEQ_LVT_*"]
+
+# Keep every module as a unit
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+
+# Clean up
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Map latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Infer bank clock gates
+# The test enable is tied low here and moved to scan_en once the netlist is in the database.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PPF_CLOCK_GATE_MIN_BANK)
+
+# Map flip-flops
+dfflibmap -liberty $sequential_lib {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map logic
+abc -script $abc_script {*}$primary_lib_args {*}$lib_dont_use_args \
+  -constr $::env(OBJECTS_DIR)/abc.constr -D [string trim [read [open $::env(SDC_FILE_CLOCK_PERIOD)]]]
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and write
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
