@@ -150,7 +150,9 @@ module ppf_cdef_dir (
 
   // Partial line sums
   // Each direction keeps a window of open lines that moves with the rows, and
-  // a register file of the lines already closed.
+  // a register file of the lines already closed. The closed lines of
+  // directions 0 to 4 shift with every other entry inverted, as the engine
+  // shift registers do.
   logic signed [10:0] d0 [0:7];
   logic signed [10:0] e0 [0:7];
   logic signed [10:0] d4 [0:7];
@@ -200,15 +202,15 @@ module ppf_cdef_dir (
         d0[7] <= 11'sd0;
         d4[7] <= 11'sd0;
         for (int t = 0; t < 7; t++) begin
-          e0[t] <= e0[t+1];
-          e4[t] <= e4[t+1];
-          e2[t] <= e2[t+1];
-          e1[t] <= e1[t+1];
-          e3[t] <= e3[t+1];
+          e0[t] <= ~e0[t+1];
+          e4[t] <= ~e4[t+1];
+          e2[t] <= ~e2[t+1];
+          e1[t] <= ~e1[t+1];
+          e3[t] <= ~e3[t+1];
         end
-        e0[7] <= d0[0];
-        e4[7] <= open_line(d4[0], fresh) + x[3];
-        e2[7] <= r2 + quad;
+        e0[7] <= ~d0[0];
+        e4[7] <= ~(open_line(d4[0], fresh) + x[3]);
+        e2[7] <= ~(r2 + quad);
         for (int t = 0; t < 4; t++) begin
           c6[4+t] <= open_line(c6[4+t], fresh) + x[t];
         end
@@ -217,12 +219,12 @@ module ppf_cdef_dir (
         d1[1] <= open_line(d1[2], fresh) + pair_low;
         d1[2] <= open_line(d1[3], fresh) + pair_high;
         d1[3] <= 11'sd0;
-        e1[7] <= d1[0];
+        e1[7] <= ~d1[0];
         d3[0] <= open_line(d3[1], fresh) + pair_low;
         d3[1] <= d3[2];
         d3[2] <= d3[3];
         d3[3] <= 11'sd0;
-        e3[7] <= open_line(d3[0], fresh) + pair_high;
+        e3[7] <= ~(open_line(d3[0], fresh) + pair_high);
 
         // Directions 5 and 7 close a line every second row
         if (row[0]) begin
@@ -259,6 +261,8 @@ module ppf_cdef_dir (
   // Cost engine schedule
   // A finished block is copied into one shift register per squarer, ordered
   // so that the two lines squared together in a cycle share their weight.
+  // Odd entries hold their line inverted, so that a shift needs no inverter
+  // behind the library's inverting flip-flops.
   logic       load;
   logic [3:0] issue;
   logic       issue_valid;
@@ -283,90 +287,118 @@ module ppf_cdef_dir (
 
   logic signed [10:0] lane_a [0:7][0:7];
   logic signed [10:0] lane_b [0:7][0:7];
+  logic signed [10:0] load_a [0:7][0:7];
+  logic signed [10:0] load_b [0:7][0:7];
+
+  // Undo the inversion of the odd closed lines
+  logic signed [10:0] e0_true [0:7];
+  logic signed [10:0] e4_true [0:7];
+  logic signed [10:0] e2_true [0:7];
+  logic signed [10:0] e1_true [0:7];
+  logic signed [10:0] e3_true [0:7];
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      e0_true[t] = (t % 2 == 1) ? ~e0[t] : e0[t];
+      e4_true[t] = (t % 2 == 1) ? ~e4[t] : e4[t];
+      e2_true[t] = (t % 2 == 1) ? ~e2[t] : e2[t];
+      e1_true[t] = (t % 2 == 1) ? ~e1[t] : e1[t];
+      e3_true[t] = (t % 2 == 1) ? ~e3[t] : e3[t];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      load_a[0][t] = e0_true[t];
+      load_a[4][t] = e4_true[t];
+      load_a[2][t] = e2_true[t];
+      load_a[6][t] = c6[t];
+      load_b[2][t] = 11'sd0;
+      load_b[6][t] = 11'sd0;
+    end
+    for (int t = 0; t < 7; t++) begin
+      load_b[0][t] = d0[6-t];
+      load_b[4][t] = d4[6-t];
+    end
+    load_b[0][7] = 11'sd0;
+    load_b[4][7] = 11'sd0;
+
+    load_a[1][0] = e1_true[0];
+    load_a[1][1] = e1_true[1];
+    load_a[1][2] = e1_true[2];
+    load_a[1][3] = e1_true[3];
+    load_a[1][4] = e1_true[5];
+    load_a[1][5] = e1_true[7];
+    load_b[1][0] = d1[2];
+    load_b[1][1] = d1[1];
+    load_b[1][2] = d1[0];
+    load_b[1][3] = e1_true[4];
+    load_b[1][4] = e1_true[6];
+    load_b[1][5] = 11'sd0;
+
+    load_a[3][0] = e3_true[0];
+    load_a[3][1] = e3_true[1];
+    load_a[3][2] = e3_true[2];
+    load_a[3][3] = e3_true[3];
+    load_a[3][4] = e3_true[5];
+    load_a[3][5] = e3_true[7];
+    load_b[3][0] = d3[2];
+    load_b[3][1] = d3[1];
+    load_b[3][2] = d3[0];
+    load_b[3][3] = e3_true[4];
+    load_b[3][4] = e3_true[6];
+    load_b[3][5] = 11'sd0;
+
+    load_a[5][0] = d5[1];
+    load_a[5][1] = d5[2];
+    load_a[5][2] = d5[3];
+    load_a[5][3] = d5[4];
+    load_a[5][4] = d5[6];
+    load_a[5][5] = e5[3];
+    load_b[5][0] = e5[0];
+    load_b[5][1] = e5[1];
+    load_b[5][2] = e5[2];
+    load_b[5][3] = d5[5];
+    load_b[5][4] = d5[7];
+    load_b[5][5] = 11'sd0;
+
+    load_a[7][0] = e7[0];
+    load_a[7][1] = e7[1];
+    load_a[7][2] = e7[2];
+    load_a[7][3] = e7[3];
+    load_a[7][4] = d7[1];
+    load_a[7][5] = d7[3];
+    load_b[7][0] = d7[6];
+    load_b[7][1] = d7[5];
+    load_b[7][2] = d7[4];
+    load_b[7][3] = d7[0];
+    load_b[7][4] = d7[2];
+    load_b[7][5] = 11'sd0;
+
+    for (int d = 1; d < 8; d += 2) begin
+      for (int t = 6; t < 8; t++) begin
+        load_a[d][t] = 11'sd0;
+        load_b[d][t] = 11'sd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int t = 0; t < 8; t++) begin
-        lane_a[0][t] <= e0[t];
-        lane_a[4][t] <= e4[t];
-        lane_a[2][t] <= e2[t];
-        lane_a[6][t] <= c6[t];
-        lane_b[2][t] <= 11'sd0;
-        lane_b[6][t] <= 11'sd0;
-      end
-      for (int t = 0; t < 7; t++) begin
-        lane_b[0][t] <= d0[6-t];
-        lane_b[4][t] <= d4[6-t];
-      end
-      lane_b[0][7] <= 11'sd0;
-      lane_b[4][7] <= 11'sd0;
-
-      lane_a[1][0] <= e1[0];
-      lane_a[1][1] <= e1[1];
-      lane_a[1][2] <= e1[2];
-      lane_a[1][3] <= e1[3];
-      lane_a[1][4] <= e1[5];
-      lane_a[1][5] <= e1[7];
-      lane_b[1][0] <= d1[2];
-      lane_b[1][1] <= d1[1];
-      lane_b[1][2] <= d1[0];
-      lane_b[1][3] <= e1[4];
-      lane_b[1][4] <= e1[6];
-      lane_b[1][5] <= 11'sd0;
-
-      lane_a[3][0] <= e3[0];
-      lane_a[3][1] <= e3[1];
-      lane_a[3][2] <= e3[2];
-      lane_a[3][3] <= e3[3];
-      lane_a[3][4] <= e3[5];
-      lane_a[3][5] <= e3[7];
-      lane_b[3][0] <= d3[2];
-      lane_b[3][1] <= d3[1];
-      lane_b[3][2] <= d3[0];
-      lane_b[3][3] <= e3[4];
-      lane_b[3][4] <= e3[6];
-      lane_b[3][5] <= 11'sd0;
-
-      lane_a[5][0] <= d5[1];
-      lane_a[5][1] <= d5[2];
-      lane_a[5][2] <= d5[3];
-      lane_a[5][3] <= d5[4];
-      lane_a[5][4] <= d5[6];
-      lane_a[5][5] <= e5[3];
-      lane_b[5][0] <= e5[0];
-      lane_b[5][1] <= e5[1];
-      lane_b[5][2] <= e5[2];
-      lane_b[5][3] <= d5[5];
-      lane_b[5][4] <= d5[7];
-      lane_b[5][5] <= 11'sd0;
-
-      lane_a[7][0] <= e7[0];
-      lane_a[7][1] <= e7[1];
-      lane_a[7][2] <= e7[2];
-      lane_a[7][3] <= e7[3];
-      lane_a[7][4] <= d7[1];
-      lane_a[7][5] <= d7[3];
-      lane_b[7][0] <= d7[6];
-      lane_b[7][1] <= d7[5];
-      lane_b[7][2] <= d7[4];
-      lane_b[7][3] <= d7[0];
-      lane_b[7][4] <= d7[2];
-      lane_b[7][5] <= 11'sd0;
-
-      for (int d = 1; d < 8; d += 2) begin
-        for (int t = 6; t < 8; t++) begin
-          lane_a[d][t] <= 11'sd0;
-          lane_b[d][t] <= 11'sd0;
+      for (int d = 0; d < 8; d++) begin
+        for (int t = 0; t < 8; t++) begin
+          lane_a[d][t] <= (t % 2 == 1) ? ~load_a[d][t] : load_a[d][t];
+          lane_b[d][t] <= (t % 2 == 1) ? ~load_b[d][t] : load_b[d][t];
         end
       end
     end else if (issue_valid) begin
       for (int d = 0; d < 8; d++) begin
         for (int t = 0; t < 7; t++) begin
-          lane_a[d][t] <= lane_a[d][t+1];
-          lane_b[d][t] <= lane_b[d][t+1];
+          lane_a[d][t] <= ~lane_a[d][t+1];
+          lane_b[d][t] <= ~lane_b[d][t+1];
         end
-        lane_a[d][7] <= 11'sd0;
-        lane_b[d][7] <= 11'sd0;
+        lane_a[d][7] <= ~11'sd0;
+        lane_b[d][7] <= ~11'sd0;
       end
     end
   end
@@ -550,24 +582,25 @@ module ppf_cdef_dir (
   end
 
   // Largest cost, first index on a tie
-  // The differences to the orthogonal cost are formed beside the first
-  // comparison, so only a selection is left once the direction is known.
-  logic [4:0]  done_pipe;
+  // The orthogonal cost travels with each candidate, so that one
+  // subtraction is left once the direction is known.
+  logic [5:0]  done_pipe;
   logic [29:0] cost [0:7];
   logic [29:0] best_value_1 [0:3];
+  logic [29:0] orthogonal_1 [0:3];
   logic [2:0]  best_index_1 [0:3];
-  logic [19:0] variance_1 [0:7];
   logic [29:0] best_value_2 [0:1];
+  logic [29:0] orthogonal_2 [0:1];
   logic [2:0]  best_index_2 [0:1];
-  logic [19:0] variance_2 [0:7];
   logic [2:0]  best_index_3;
-  logic [19:0] variance_3 [0:7];
+  logic [29:0] best_value_3;
+  logic [29:0] orthogonal_3;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      done_pipe <= 5'd0;
+      done_pipe <= 6'd0;
     end else begin
-      done_pipe <= {done_pipe[3:0], valid_pipe[3] & (step_pipe[3] == 3'd7)};
+      done_pipe <= {done_pipe[4:0], valid_pipe[3] & (step_pipe[3] == 3'd7)};
     end
   end
 
@@ -581,46 +614,59 @@ module ppf_cdef_dir (
       for (int p = 0; p < 4; p++) begin
         if (cost[2*p] >= cost[2*p+1]) begin
           best_value_1[p] <= cost[2*p];
+          orthogonal_1[p] <= cost[(2*p) ^ 4];
           best_index_1[p] <= 3'(2 * p);
         end else begin
           best_value_1[p] <= cost[2*p+1];
+          orthogonal_1[p] <= cost[(2*p+1) ^ 4];
           best_index_1[p] <= 3'(2 * p + 1);
         end
-      end
-      for (int d = 0; d < 8; d++) begin
-        logic [29:0] difference;
-        difference = cost[d] - cost[d ^ 4];
-        variance_1[d] <= 20'(difference >> 10);
       end
     end
     if (done_pipe[2]) begin
       for (int p = 0; p < 2; p++) begin
         if (best_value_1[2*p] >= best_value_1[2*p+1]) begin
           best_value_2[p] <= best_value_1[2*p];
+          orthogonal_2[p] <= orthogonal_1[2*p];
           best_index_2[p] <= best_index_1[2*p];
         end else begin
           best_value_2[p] <= best_value_1[2*p+1];
+          orthogonal_2[p] <= orthogonal_1[2*p+1];
           best_index_2[p] <= best_index_1[2*p+1];
         end
       end
-      for (int d = 0; d < 8; d++) begin
-        variance_2[d] <= variance_1[d];
-      end
     end
     if (done_pipe[3]) begin
-      best_index_3 <= (best_value_2[0] >= best_value_2[1]) ? best_index_2[0] : best_index_2[1];
-      for (int d = 0; d < 8; d++) begin
-        variance_3[d] <= variance_2[d];
+      if (best_value_2[0] >= best_value_2[1]) begin
+        best_index_3 <= best_index_2[0];
+        best_value_3 <= best_value_2[0];
+        orthogonal_3 <= orthogonal_2[0];
+      end else begin
+        best_index_3 <= best_index_2[1];
+        best_value_3 <= best_value_2[1];
+        orthogonal_3 <= orthogonal_2[1];
       end
     end
   end
 
   // Variance class and output
+  logic [29:0] difference;
   logic [19:0] variance;
+  logic [19:0] variance_4;
+  logic [2:0]  best_index_4;
   logic [13:0] variance_scaled;
   logic [3:0]  variance_log;
 
-  assign variance = variance_3[best_index_3];
+  assign difference = best_value_3 - orthogonal_3;
+
+  always_ff @(posedge clk) begin
+    if (done_pipe[4]) begin
+      variance_4 <= 20'(difference >> 10);
+      best_index_4 <= best_index_3;
+    end
+  end
+
+  assign variance = variance_4;
   assign variance_scaled = variance[19:6];
 
   always_comb begin
@@ -636,13 +682,13 @@ module ppf_cdef_dir (
     if (rst_q) begin
       dir_valid <= 1'b0;
     end else begin
-      dir_valid <= done_pipe[4];
+      dir_valid <= done_pipe[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done_pipe[4]) begin
-      dir_data <= {variance != 20'd0, variance_log, best_index_3};
+    if (done_pipe[5]) begin
+      dir_data <= {variance != 20'd0, variance_log, best_index_4};
     end
   end
 

@@ -389,7 +389,12 @@ module ppf_cdef_filter (
   logic [39:0] next_beat;
 
   // Tap of a bank: 6n - 1 in the first superblock row, 6n + 2 after it, for
-  // n = h/8 (n = 0 in the flush row)
+  // n = h/8 (n = 0 in the flush row). The odd taps of the first superblock
+  // row hold the beat inverted.
+  logic        tap_inverted;
+
+  assign tap_inverted = row_tap[4] & (row_tap[3:0] != 4'd0) & (row_tap[3:0] <= 4'd8);
+
   always_comb begin
     for (int b = 0; b < STORE_BANKS; b++) begin
       case (row_tap)
@@ -461,19 +466,21 @@ module ppf_cdef_filter (
       s1_above_ok <= ~row_top;
       s1_fields <= prm_head[13*block_row +: 13];
       s1_direction <= dir_mem[{dir_read_buf, block_row}];
-      read_beat <= tap_beat[position[1:0]];
+      read_beat <= tap_beat[position[1:0]] ^ {40{tap_inverted}};
       if (need_in) begin
         next_beat <= in_mem[in_read_ptr];
       end
     end
   end
 
+  // Invert the beat at every hop, so that a hop needs no inverter behind
+  // the library's inverting flip-flops. Odd stages hold the beat inverted.
   always_ff @(posedge clk) begin
     for (int b = 0; b < STORE_BANKS; b++) begin
       if (s1_valid && s1_consume && s1_bank == 2'(b)) begin
         store[b][0] <= next_beat;
         for (int i = 1; i < BANK_BEATS; i++) begin
-          store[b][i] <= store[b][i-1];
+          store[b][i] <= ~store[b][i-1];
         end
       end
     end
@@ -481,7 +488,8 @@ module ppf_cdef_filter (
 
   // Edge columns
   // The two right columns of each row of a strip, delayed by one strip of
-  // 2h rows, give the next strip its left columns.
+  // 2h rows, give the next strip its left columns. The line inverts at every
+  // hop as the store does, starting inverted, so the odd taps read true.
   logic [19:0] edge_line [0:EDGE_ROWS-1];
   logic [19:0] read_edge;
 
@@ -500,9 +508,9 @@ module ppf_cdef_filter (
 
   always_ff @(posedge clk) begin
     if (s1_valid && s1_edge_write) begin
-      edge_line[0] <= read_beat[39:20];
+      edge_line[0] <= ~read_beat[39:20];
       for (int i = 1; i < EDGE_ROWS; i++) begin
-        edge_line[i] <= edge_line[i-1];
+        edge_line[i] <= ~edge_line[i-1];
       end
     end
   end
@@ -625,8 +633,47 @@ module ppf_cdef_filter (
   assign col_ok = (s2_plane == 2'd0) ? {{2{s2_right_ok}}, 8'hff, {2{s2_left_ok}}}
                                      : {4'h0, {2{s2_right_ok}}, 4'hf, {2{s2_left_ok}}};
 
-  // Filter lanes
+  // Block thresholds and damping shifts
+  // They depend only on the block, so the lanes share them.
+  function automatic logic [3:0] damping_shift(input logic [3:0] damp, input logic [5:0] strength);
+    logic [2:0] log2;
+    log2 = 3'd0;
+    for (int b = 1; b < 6; b++) begin
+      if (strength[b]) begin
+        log2 = 3'(b);
+      end
+    end
+    damping_shift = (damp > {1'b0, log2}) ? damp - {1'b0, log2} : 4'd0;
+  endfunction
+
   logic [6:0]  advance;
+  logic [5:0]  pri_1;
+  logic [4:0]  sec_1;
+  logic [3:0]  damping_1;
+  logic [5:0]  pri_2;
+  logic [4:0]  sec_2;
+  logic [3:0]  pri_shift_2;
+  logic [3:0]  sec_shift_2;
+  logic        pri_odd_3;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      pri_1 <= s2_pri;
+      sec_1 <= s2_sec;
+      damping_1 <= s2_damping;
+    end
+    if (advance[0]) begin
+      pri_2 <= pri_1;
+      sec_2 <= sec_1;
+      pri_shift_2 <= damping_shift(damping_1, pri_1);
+      sec_shift_2 <= damping_shift(damping_1, {1'b0, sec_1});
+    end
+    if (advance[1]) begin
+      pri_odd_3 <= pri_2[2];
+    end
+  end
+
+  // Filter lanes
   logic [599:0] window_flat;
   logic [9:0]  lane_out [0:LANES-1];
 
@@ -653,9 +700,11 @@ module ppf_cdef_filter (
       .pass        (s2_pass),
       .pass_sample (s2_beat[10*l +: 10]),
       .dir         (s2_dir),
-      .pri         (s2_pri),
-      .sec         (s2_sec),
-      .damping     (s2_damping),
+      .pri_2       (pri_2),
+      .sec_2       (sec_2),
+      .pri_shift_2 (pri_shift_2),
+      .sec_shift_2 (sec_shift_2),
+      .pri_odd_3   (pri_odd_3),
       .y           (lane_out[l])
     );
   end

@@ -12,9 +12,11 @@ module ppf_cdef_lane #(
   input  logic         pass,
   input  logic [9:0]   pass_sample,
   input  logic [2:0]   dir,
-  input  logic [5:0]   pri,
-  input  logic [4:0]   sec,
-  input  logic [3:0]   damping,
+  input  logic [5:0]   pri_2,
+  input  logic [4:0]   sec_2,
+  input  logic [3:0]   pri_shift_2,
+  input  logic [3:0]   sec_shift_2,
+  input  logic         pri_odd_3,
   output logic [9:0]   y
 );
 
@@ -89,9 +91,6 @@ module ppf_cdef_lane #(
   logic [9:0] tap_value [0:TAPS-1];
   logic       tap_ok [0:TAPS-1];
   logic [9:0] centre [0:5];
-  logic [5:0] pri_1;
-  logic [4:0] sec_1;
-  logic [3:0] damping_1;
 
   always_ff @(posedge clk) begin
     if (advance[0]) begin
@@ -100,31 +99,15 @@ module ppf_cdef_lane #(
         tap_ok[t] <= gather_ok[t];
       end
       centre[0] <= gather_x;
-      pri_1 <= pri;
-      sec_1 <= sec;
-      damping_1 <= damping;
     end
   end
 
-  // Differences and damping shifts
-  function automatic logic [3:0] damping_shift(input logic [3:0] damp, input logic [5:0] strength);
-    logic [2:0] log2;
-    log2 = 3'd0;
-    for (int b = 1; b < 6; b++) begin
-      if (strength[b]) begin
-        log2 = 3'(b);
-      end
-    end
-    damping_shift = (damp > {1'b0, log2}) ? damp - {1'b0, log2} : 4'd0;
-  endfunction
-
+  // Differences
+  // The centre sample is carried inverted at every other stage, so that a
+  // hop needs no inverter behind the library's inverting flip-flops.
   logic [9:0] magnitude [0:TAPS-1];
   logic       negative [0:TAPS-1];
   logic       diff_ok [0:TAPS-1];
-  logic [5:0] pri_2;
-  logic [4:0] sec_2;
-  logic [3:0] pri_shift_2;
-  logic [3:0] sec_shift_2;
 
   always_ff @(posedge clk) begin
     if (advance[1]) begin
@@ -137,11 +120,7 @@ module ppf_cdef_lane #(
         magnitude[t] <= up[10] ? down : up[9:0];
         diff_ok[t] <= tap_ok[t];
       end
-      centre[1] <= centre[0];
-      pri_2 <= pri_1;
-      sec_2 <= sec_1;
-      pri_shift_2 <= damping_shift(damping_1, pri_1);
-      sec_shift_2 <= damping_shift(damping_1, {1'b0, sec_1});
+      centre[1] <= ~centre[0];
     end
   end
 
@@ -152,7 +131,6 @@ module ppf_cdef_lane #(
   logic [6:0] clipped [0:TAPS-1];
   logic       sign_3 [0:TAPS-1];
   logic       ok_3 [0:TAPS-1];
-  logic       pri_odd_3;
   logic [6:0] rise_3 [0:5];
   logic [6:0] fall_3 [0:5];
 
@@ -182,8 +160,7 @@ module ppf_cdef_lane #(
         fall_3[p] <= larger((diff_ok[2*p] & negative[2*p]) ? a : 7'd0,
                             (diff_ok[2*p+1] & negative[2*p+1]) ? b : 7'd0);
       end
-      centre[2] <= centre[1];
-      pri_odd_3 <= pri_2[2];
+      centre[2] <= ~centre[1];
     end
   end
 
@@ -257,7 +234,7 @@ module ppf_cdef_lane #(
         rise_4[p] <= larger(rise_3[2*p], rise_3[2*p+1]);
         fall_4[p] <= larger(fall_3[2*p], fall_3[2*p+1]);
       end
-      centre[3] <= centre[2];
+      centre[3] <= ~centre[2];
     end
   end
 
@@ -293,7 +270,7 @@ module ppf_cdef_lane #(
       total_5 <= e0[11:0] + e0[23:12];
       rise_5 <= larger(larger(rise_4[0], rise_4[1]), rise_4[2]);
       fall_5 <= larger(larger(fall_4[0], fall_4[1]), fall_4[2]);
-      centre[4] <= centre[3];
+      centre[4] <= ~centre[3];
     end
   end
 
@@ -315,14 +292,14 @@ module ppf_cdef_lane #(
       end else begin
         offset_6 <= offset;
       end
-      centre[5] <= centre[4];
+      centre[5] <= ~centre[4];
     end
   end
 
   // Filtered sample
   always_ff @(posedge clk) begin
     if (advance[6]) begin
-      y <= 10'($signed({2'b00, centre[5]}) + 12'(offset_6));
+      y <= 10'($signed({2'b00, ~centre[5]}) + 12'(offset_6));
     end
   end
 
