@@ -65,7 +65,8 @@
       "+test=apb_reset",
       "+test=resync",
       "+test=back_to_back",
-      "+test=reset_pairing"
+      "+test=reset_pairing",
+      "+test=tall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -570,6 +570,7 @@ module ppf_tb;
         double_commit_test = 1'b1;
       "reset_pairing":
         reset_kind = RESET_CORE_PAIRING;
+      "tall": ;
       default:
         fail($sformatf("unknown run '%s'", test_name));
     endcase
