@@ -193,7 +193,6 @@ module ppf_linebuf (
   // Emit the horizontal input
   logic [2:0]  emit_phase;
   logic [7:0]  emit_count;
-  logic        emit_slot;
   logic        emit_above;
   logic [7:0]  emit_len_m1;
   logic [7:0]  emit_len_next;
@@ -205,15 +204,19 @@ module ppf_linebuf (
   logic [2:0]  emit_next_start;
   logic [39:0] emit_data;
 
-  logic [319:0] bnd_luma   [2];
-  logic [159:0] bnd_chroma [2];
-  logic [1:0]   bnd_busy;
-  logic [1:0]   bnd_ready;
+  logic [319:0] bnd_luma;
+  logic [159:0] bnd_chroma;
+  logic         bnd_busy;
+  logic         bnd_ready;
 
-  logic [TAP_BITS-1:0] tap_entry [2];
-  logic [1:0]          tap_busy;
-  logic [1:0]          tap_full;
-  logic                tap_rd;
+  logic [TAP_BITS-1:0] tap_fill;
+  logic [TAP_BITS-1:0] tap_out_n;
+  logic [1:0]          tap_fills;
+  logic                tap_fill_done;
+  logic                tap_out_full;
+  logic                tap_pop;
+  logic                tap_move_now;
+  logic                tap_move_held;
 
   logic [39:0] hq_head;
   logic [39:0] hq_tail;
@@ -251,18 +254,29 @@ module ppf_linebuf (
   end
 
   assign emit_phase_end    = emit_count == emit_len_m1;
-  assign emit_source_valid = emit_above ? bnd_ready[emit_slot] : vin_valid;
+  assign emit_source_valid = emit_above ? bnd_ready : vin_valid;
   assign emit_fire         = !rst_q && !hq_full && emit_source_valid;
   assign vin_ready         = !rst_q && !hq_full && !emit_above;
 
-  // Pick source beat
+  // Pick source beat with one-hot beat selects
+  logic [7:0] emit_lsel;
+  logic [3:0] emit_csel;
+
   always_comb begin
-    case (emit_phase)
-      PH_LUMA_ABOVE: emit_data = bnd_luma[emit_slot][emit_count[2:0] * BEAT_BITS +: BEAT_BITS];
-      PH_CB_ABOVE:   emit_data = bnd_chroma[emit_slot][{1'b0, emit_count[0]} * BEAT_BITS +: BEAT_BITS];
-      PH_CR_ABOVE:   emit_data = bnd_chroma[emit_slot][{1'b1, emit_count[0]} * BEAT_BITS +: BEAT_BITS];
-      default:       emit_data = vin_data;
-    endcase
+    for (int b = 0; b < 8; b++) begin
+      emit_lsel[b] = emit_phase == PH_LUMA_ABOVE && emit_count[2:0] == 3'(b);
+    end
+    for (int b = 0; b < 2; b++) begin
+      emit_csel[b]     = emit_phase == PH_CB_ABOVE && emit_count[0] == 1'(b);
+      emit_csel[b + 2] = emit_phase == PH_CR_ABOVE && emit_count[0] == 1'(b);
+    end
+    emit_data = vin_data & {BEAT_BITS{!emit_above}};
+    for (int b = 0; b < 8; b++) begin
+      emit_data = emit_data | (bnd_luma[b * BEAT_BITS +: BEAT_BITS] & {BEAT_BITS{emit_lsel[b]}});
+    end
+    for (int b = 0; b < 4; b++) begin
+      emit_data = emit_data | (bnd_chroma[b * BEAT_BITS +: BEAT_BITS] & {BEAT_BITS{emit_csel[b]}});
+    end
   end
 
   // Start the next strip with its above rows unless it is in row 0
@@ -278,7 +292,6 @@ module ppf_linebuf (
     if (rst_q) begin
       emit_phase <= PH_LUMA_BODY;
       emit_count <= '0;
-      emit_slot  <= 1'b0;
     end else if (emit_fire) begin
       if (!emit_phase_end) begin
         emit_count <= emit_count + 8'd1;
@@ -289,10 +302,7 @@ module ppf_linebuf (
           PH_LUMA_BODY:  emit_phase <= pos_first_row[EMIT] ? PH_CB_BODY : PH_CB_ABOVE;
           PH_CB_ABOVE:   emit_phase <= pos_flush_row[EMIT] ? PH_CR_ABOVE : PH_CB_BODY;
           PH_CB_BODY:    emit_phase <= pos_first_row[EMIT] ? PH_CR_BODY : PH_CR_ABOVE;
-          PH_CR_ABOVE: begin
-            emit_slot  <= !emit_slot;
-            emit_phase <= pos_flush_row[EMIT] ? emit_next_start : PH_CR_BODY;
-          end
+          PH_CR_ABOVE:   emit_phase <= pos_flush_row[EMIT] ? emit_next_start : PH_CR_BODY;
           default:       emit_phase <= emit_next_start;
         endcase
       end
@@ -409,15 +419,40 @@ module ppf_linebuf (
   end
 
   // Collect deringed rows of three strips
-  logic [239:0] dr_luma   [4];
-  logic [119:0] dr_chroma [4];
+  // The first strip of a group clears the columns of the other two, so a
+  // short last group leaves zeros past its end
+  logic [959:0]          dr_luma;
+  logic [479:0]          dr_chroma;
+  logic                  dr_luma_we;
+  logic                  dr_chroma_we;
+  logic                  dr_first;
+  logic [BEAT_BITS-1:0]  dr_later_data;
+
+  assign dr_luma_we    = fin_fire && fin_held && fin_plane == 2'd0;
+  assign dr_chroma_we  = fin_fire && fin_held && fin_plane != 2'd0;
+  assign dr_first      = pos_third[FINAL] == 2'd0;
+  assign dr_later_data = dr_first ? '0 : fin_data;
 
   always_ff @(posedge clk) begin
-    if (fin_fire && fin_held) begin
-      if (fin_plane == 2'd0) begin
-        dr_luma[fin_count[2:1]][{pos_third[FINAL], fin_count[0]} * BEAT_BITS +: BEAT_BITS] <= fin_data;
-      end else begin
-        dr_chroma[{fin_plane[1], fin_count[0]}][pos_third[FINAL] * BEAT_BITS +: BEAT_BITS] <= fin_data;
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (dr_luma_we && fin_count[2:1] == 2'(r) && dr_first && fin_count[0] == 1'(c)) begin
+          dr_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= fin_data;
+        end
+      end
+      for (int c = 2; c < 6; c++) begin
+        if (dr_luma_we && fin_count[2:1] == 2'(r) &&
+            ({pos_third[FINAL], fin_count[0]} == 3'(c) || (dr_first && !fin_count[0]))) begin
+          dr_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= dr_later_data;
+        end
+      end
+      if (dr_chroma_we && {fin_plane[1], fin_count[0]} == 2'(r) && dr_first) begin
+        dr_chroma[r * 120 +: BEAT_BITS] <= fin_data;
+      end
+      for (int c = 1; c < 3; c++) begin
+        if (dr_chroma_we && {fin_plane[1], fin_count[0]} == 2'(r) && (pos_third[FINAL] == 2'(c) || dr_first)) begin
+          dr_chroma[r * 120 + c * BEAT_BITS +: BEAT_BITS] <= dr_later_data;
+        end
       end
     end
   end
@@ -476,15 +511,41 @@ module ppf_linebuf (
   end
 
   // Collect deblocked rows of three strips
-  logic [239:0] db_luma   [2];
-  logic [119:0] db_chroma [4];
+  // Clear the later columns as above
+  logic [479:0]          db_luma;
+  logic [479:0]          db_chroma;
+  logic                  db_luma_we;
+  logic                  db_chroma_we;
+  logic                  db_first;
+  logic [BEAT_BITS-1:0]  db_later_data;
+
+  assign db_luma_we    = snoop_fire && snoop_held && snoop_store && snoop_plane == 2'd0;
+  assign db_chroma_we  = snoop_fire && snoop_held && snoop_store && snoop_plane != 2'd0;
+  assign db_first      = pos_third[SNOOP] == 2'd0;
+  assign db_later_data = db_first ? '0 : hsnoop_data;
 
   always_ff @(posedge clk) begin
-    if (snoop_fire && snoop_held && snoop_store) begin
-      if (snoop_plane == 2'd0) begin
-        db_luma[snoop_count[1]][{pos_third[SNOOP], snoop_count[0]} * BEAT_BITS +: BEAT_BITS] <= hsnoop_data;
-      end else begin
-        db_chroma[{snoop_plane[1], snoop_count[0]}][pos_third[SNOOP] * BEAT_BITS +: BEAT_BITS] <= hsnoop_data;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (db_luma_we && snoop_count[1] == 1'(r) && db_first && snoop_count[0] == 1'(c)) begin
+          db_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= hsnoop_data;
+        end
+      end
+      for (int c = 2; c < 6; c++) begin
+        if (db_luma_we && snoop_count[1] == 1'(r) &&
+            ({pos_third[SNOOP], snoop_count[0]} == 3'(c) || (db_first && !snoop_count[0]))) begin
+          db_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= db_later_data;
+        end
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      if (db_chroma_we && {snoop_plane[1], snoop_count[0]} == 2'(r) && db_first) begin
+        db_chroma[r * 120 +: BEAT_BITS] <= hsnoop_data;
+      end
+      for (int c = 1; c < 3; c++) begin
+        if (db_chroma_we && {snoop_plane[1], snoop_count[0]} == 2'(r) && (pos_third[SNOOP] == 2'(c) || db_first)) begin
+          db_chroma[r * 120 + c * BEAT_BITS +: BEAT_BITS] <= db_later_data;
+        end
       end
     end
   end
@@ -496,7 +557,6 @@ module ppf_linebuf (
   logic [6:0] dw_row;
   logic [8:0] dw_strip;
   logic       dw_row_end;
-  logic [1:0] dw_fill;
   logic [3:0] dw_pair;
   logic [4:0] dw_cmask;
   logic [7:0] dw_laddr;
@@ -524,7 +584,6 @@ module ppf_linebuf (
       dw_row     <= pos_row[FINAL];
       dw_strip   <= pos_strip[FINAL];
       dw_row_end <= pos_last_strip[FINAL];
-      dw_fill    <= pos_third[FINAL];
       dw_pair    <= 4'b0001 << pos_group[FINAL][1:0];
       dw_cmask   <= 5'b00001 << pos_group_mod5[FINAL];
       dw_laddr   <= {2'd0, pos_group[FINAL][7:2]};
@@ -558,7 +617,6 @@ module ppf_linebuf (
   logic [6:0] bw_row;
   logic [8:0] bw_strip;
   logic       bw_row_end;
-  logic [1:0] bw_fill;
   logic [3:0] bw_pair;
   logic [4:0] bw_cmask;
   logic [7:0] bw_laddr;
@@ -591,7 +649,6 @@ module ppf_linebuf (
       bw_row     <= pos_row[SNOOP];
       bw_strip   <= pos_strip[SNOOP];
       bw_row_end <= pos_last_strip[SNOOP];
-      bw_fill    <= pos_third[SNOOP];
       bw_pair    <= 4'b0001 << pos_group[SNOOP][1:0];
       bw_cmask   <= 5'b00001 << pos_group_mod5[SNOOP];
       bw_laddr   <= {2'd0, pos_group[SNOOP][7:2]} + 8'd160;
@@ -616,30 +673,35 @@ module ppf_linebuf (
     end
   end
 
-  // Clear the columns past a short last group
-  logic [239:0] dw_lrow;
-  logic [239:0] bw_lrow;
-  logic [119:0] dw_cword;
-  logic [119:0] bw_cword;
+  // Select the rows to write with one-hot row selects
+  logic [3:0]   dw_lsel;
+  logic [3:0]   dw_csel;
+  logic [1:0]   bw_lsel;
+  logic [3:0]   bw_csel;
+  logic [239:0] write_lrow;
+  logic [119:0] write_cword;
 
   always_comb begin
-    dw_lrow  = dr_luma[dw_step];
-    bw_lrow  = db_luma[bw_step[0]];
-    dw_cword = dr_chroma[{dw_part[1], dw_step[0]}];
-    bw_cword = db_chroma[{bw_part[1], bw_step[0]}];
-    if (dw_fill == 2'd0) begin
-      dw_lrow[239:80]  = '0;
-      dw_cword[119:40] = '0;
-    end else if (dw_fill == 2'd1) begin
-      dw_lrow[239:160] = '0;
-      dw_cword[119:80] = '0;
+    for (int r = 0; r < 4; r++) begin
+      dw_lsel[r] = dw_valid && dw_part == 2'd0 && dw_step == 2'(r);
+      dw_csel[r] = dw_valid && dw_part != 2'd0 && {dw_part[1], dw_step[0]} == 2'(r);
+      bw_csel[r] = bw_go && bw_part != 2'd0 && {bw_part[1], bw_step[0]} == 2'(r);
     end
-    if (bw_fill == 2'd0) begin
-      bw_lrow[239:80]  = '0;
-      bw_cword[119:40] = '0;
-    end else if (bw_fill == 2'd1) begin
-      bw_lrow[239:160] = '0;
-      bw_cword[119:80] = '0;
+    for (int r = 0; r < 2; r++) begin
+      bw_lsel[r] = bw_go && bw_part == 2'd0 && bw_step[0] == 1'(r);
+    end
+  end
+
+  always_comb begin
+    write_lrow  = '0;
+    write_cword = '0;
+    for (int r = 0; r < 4; r++) begin
+      write_lrow  = write_lrow | (dr_luma[r * 240 +: 240] & {240{dw_lsel[r]}});
+      write_cword = write_cword | (dr_chroma[r * 120 +: 120] & {120{dw_csel[r]}}) |
+                    (db_chroma[r * 120 +: 120] & {120{bw_csel[r]}});
+    end
+    for (int r = 0; r < 2; r++) begin
+      write_lrow = write_lrow | (db_luma[r * 240 +: 240] & {240{bw_lsel[r]}});
     end
   end
 
@@ -659,10 +721,6 @@ module ppf_linebuf (
   logic [4:0] rd_cg1;
   logic [4:0] rd_cq;
   logic [4:0] rd_cq1;
-  logic       rd_bslot;
-  logic       rd_tslot;
-  logic       rd_cur_bslot;
-  logic       rd_cur_tslot;
   logic       rd_final_done;
   logic       rd_snoop_done;
   logic       frame_live;
@@ -708,8 +766,8 @@ module ppf_linebuf (
   end
 
   assign rd_start = !rst_q && (rd_state == RD_START) && rd_settled && rd_lock &&
-                    !pos_first_row[READ] && !bnd_busy[rd_bslot] &&
-                    (!rd_need_taps || !tap_busy[rd_tslot]);
+                    !pos_first_row[READ] && !bnd_busy &&
+                    (!rd_need_taps || tap_fills == 2'd0 || (tap_fills == 2'd1 && !tap_out_full));
 
   assign rd_go        = !rst_q && (rd_state == RD_READ) && !dw_valid && !bw_valid;
   assign rd_step_last = rd_step == (rd_taps ? 3'd7 : 3'd3);
@@ -742,8 +800,6 @@ module ppf_linebuf (
   always_ff @(posedge clk) begin
     if (rst_q) begin
       rd_state      <= RD_START;
-      rd_bslot      <= 1'b0;
-      rd_tslot      <= 1'b0;
       rd_final_done <= 1'b0;
       rd_snoop_done <= 1'b0;
     end else begin
@@ -751,10 +807,6 @@ module ppf_linebuf (
         RD_START: begin
           if (rd_start) begin
             rd_state <= RD_READ;
-            rd_bslot <= !rd_bslot;
-            if (rd_need_taps) begin
-              rd_tslot <= !rd_tslot;
-            end
           end
         end
         RD_READ: begin
@@ -795,8 +847,6 @@ module ppf_linebuf (
       rd_cg1         <= (pos_group_mod5[READ] == 3'd4) ? 5'b00001 : (5'b00010 << pos_group_mod5[READ]);
       rd_cq          <= pos_group_div5[READ];
       rd_cq1         <= pos_group_div5[READ] + {4'd0, pos_group_mod5[READ] == 3'd4};
-      rd_cur_bslot   <= rd_bslot;
-      rd_cur_tslot   <= rd_tslot;
     end else if (rd_go) begin
       rd_step      <= rd_step + 3'd1;
       rd_even_addr <= rd_even_addr + 8'd40;
@@ -808,18 +858,19 @@ module ppf_linebuf (
   logic [LUMA_MACROS-1:0]   lm_ce;
   logic [LUMA_MACROS-1:0]   lm_we;
   logic [7:0]               lm_addr  [LUMA_MACROS];
-  logic [WORD_BITS-1:0]     lm_wdata [LUMA_MACROS];
   logic [127:0]             lm_rdata [LUMA_MACROS];
-  logic [LUMA_MACROS-1:0]   lm_landing;
-  logic [WORD_BITS-1:0]     lm_capture [LUMA_MACROS];
 
   logic [CHROMA_MACROS-1:0] cm_ce;
   logic [CHROMA_MACROS-1:0] cm_we;
   logic [7:0]               cm_addr  [CHROMA_MACROS];
-  logic [WORD_BITS-1:0]     cm_wdata [CHROMA_MACROS];
   logic [127:0]             cm_rdata [CHROMA_MACROS];
-  logic [CHROMA_MACROS-1:0] cm_landing;
-  logic [WORD_BITS-1:0]     cm_capture [CHROMA_MACROS];
+  logic [WORD_BITS-1:0]     lm_wdata_even;
+  logic [WORD_BITS-1:0]     lm_wdata_odd;
+  logic [WORD_BITS-1:0]     cm_wdata;
+  logic                     lm_dw_write;
+  logic                     lm_bw_write;
+  logic                     cm_dw_write;
+  logic                     cm_bw_write;
 
   logic [LUMA_MACROS-1:0]   lm_dw_hit;
   logic [LUMA_MACROS-1:0]   lm_bw_hit;
@@ -857,11 +908,6 @@ module ppf_linebuf (
       end else if (lm_rd_hit[m]) begin
         lm_addr[m] <= (m % 2 == 1) ? rd_odd_addr : rd_even_addr;
       end
-      if (lm_dw_hit[m]) begin
-        lm_wdata[m] <= (m % 2 == 1) ? dw_lrow[239:120] : dw_lrow[119:0];
-      end else if (lm_bw_hit[m]) begin
-        lm_wdata[m] <= (m % 2 == 1) ? bw_lrow[239:120] : bw_lrow[119:0];
-      end
     end
     for (int m = 0; m < CHROMA_MACROS; m++) begin
       if (rst_q) begin
@@ -877,11 +923,23 @@ module ppf_linebuf (
       end else if (rd_chroma_req[m]) begin
         cm_addr[m] <= {rd_step[1], rd_step[2], rd_step[0], rd_cg[m] ? rd_cq : rd_cq1};
       end
-      if (cm_dw_hit[m]) begin
-        cm_wdata[m] <= dw_cword;
-      end else if (cm_bw_hit[m]) begin
-        cm_wdata[m] <= bw_cword;
-      end
+    end
+  end
+
+  // Share the write data; one requester writes one macro pair or one chroma
+  // macro per cycle
+  assign lm_dw_write = dw_valid && dw_part == 2'd0;
+  assign lm_bw_write = bw_go && bw_part == 2'd0;
+  assign cm_dw_write = dw_valid && dw_part != 2'd0;
+  assign cm_bw_write = bw_go && bw_part != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (lm_dw_write || lm_bw_write) begin
+      lm_wdata_even <= write_lrow[119:0];
+      lm_wdata_odd  <= write_lrow[239:120];
+    end
+    if (cm_dw_write || cm_bw_write) begin
+      cm_wdata <= write_cword;
     end
   end
 
@@ -890,7 +948,7 @@ module ppf_linebuf (
     .ce    (lm_ce[0]),
     .we    (lm_we[0]),
     .addr  (lm_addr[0]),
-    .wdata ({8'd0, lm_wdata[0]}),
+    .wdata ({8'd0, lm_wdata_even}),
     .rdata (lm_rdata[0])
   );
 
@@ -899,7 +957,7 @@ module ppf_linebuf (
     .ce    (lm_ce[1]),
     .we    (lm_we[1]),
     .addr  (lm_addr[1]),
-    .wdata ({8'd0, lm_wdata[1]}),
+    .wdata ({8'd0, lm_wdata_odd}),
     .rdata (lm_rdata[1])
   );
 
@@ -908,7 +966,7 @@ module ppf_linebuf (
     .ce    (lm_ce[2]),
     .we    (lm_we[2]),
     .addr  (lm_addr[2]),
-    .wdata ({8'd0, lm_wdata[2]}),
+    .wdata ({8'd0, lm_wdata_even}),
     .rdata (lm_rdata[2])
   );
 
@@ -917,7 +975,7 @@ module ppf_linebuf (
     .ce    (lm_ce[3]),
     .we    (lm_we[3]),
     .addr  (lm_addr[3]),
-    .wdata ({8'd0, lm_wdata[3]}),
+    .wdata ({8'd0, lm_wdata_odd}),
     .rdata (lm_rdata[3])
   );
 
@@ -926,7 +984,7 @@ module ppf_linebuf (
     .ce    (lm_ce[4]),
     .we    (lm_we[4]),
     .addr  (lm_addr[4]),
-    .wdata ({8'd0, lm_wdata[4]}),
+    .wdata ({8'd0, lm_wdata_even}),
     .rdata (lm_rdata[4])
   );
 
@@ -935,7 +993,7 @@ module ppf_linebuf (
     .ce    (lm_ce[5]),
     .we    (lm_we[5]),
     .addr  (lm_addr[5]),
-    .wdata ({8'd0, lm_wdata[5]}),
+    .wdata ({8'd0, lm_wdata_odd}),
     .rdata (lm_rdata[5])
   );
 
@@ -944,7 +1002,7 @@ module ppf_linebuf (
     .ce    (lm_ce[6]),
     .we    (lm_we[6]),
     .addr  (lm_addr[6]),
-    .wdata ({8'd0, lm_wdata[6]}),
+    .wdata ({8'd0, lm_wdata_even}),
     .rdata (lm_rdata[6])
   );
 
@@ -953,7 +1011,7 @@ module ppf_linebuf (
     .ce    (lm_ce[7]),
     .we    (lm_we[7]),
     .addr  (lm_addr[7]),
-    .wdata ({8'd0, lm_wdata[7]}),
+    .wdata ({8'd0, lm_wdata_odd}),
     .rdata (lm_rdata[7])
   );
 
@@ -962,7 +1020,7 @@ module ppf_linebuf (
     .ce    (cm_ce[0]),
     .we    (cm_we[0]),
     .addr  (cm_addr[0]),
-    .wdata ({8'd0, cm_wdata[0]}),
+    .wdata ({8'd0, cm_wdata}),
     .rdata (cm_rdata[0])
   );
 
@@ -971,7 +1029,7 @@ module ppf_linebuf (
     .ce    (cm_ce[1]),
     .we    (cm_we[1]),
     .addr  (cm_addr[1]),
-    .wdata ({8'd0, cm_wdata[1]}),
+    .wdata ({8'd0, cm_wdata}),
     .rdata (cm_rdata[1])
   );
 
@@ -980,7 +1038,7 @@ module ppf_linebuf (
     .ce    (cm_ce[2]),
     .we    (cm_we[2]),
     .addr  (cm_addr[2]),
-    .wdata ({8'd0, cm_wdata[2]}),
+    .wdata ({8'd0, cm_wdata}),
     .rdata (cm_rdata[2])
   );
 
@@ -989,7 +1047,7 @@ module ppf_linebuf (
     .ce    (cm_ce[3]),
     .we    (cm_we[3]),
     .addr  (cm_addr[3]),
-    .wdata ({8'd0, cm_wdata[3]}),
+    .wdata ({8'd0, cm_wdata}),
     .rdata (cm_rdata[3])
   );
 
@@ -998,45 +1056,19 @@ module ppf_linebuf (
     .ce    (cm_ce[4]),
     .we    (cm_we[4]),
     .addr  (cm_addr[4]),
-    .wdata ({8'd0, cm_wdata[4]}),
+    .wdata ({8'd0, cm_wdata}),
     .rdata (cm_rdata[4])
   );
-
-  // Capture read data in the cycle it is valid
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      lm_landing <= '0;
-      cm_landing <= '0;
-    end else begin
-      lm_landing <= lm_ce & ~lm_we;
-      cm_landing <= cm_ce & ~cm_we;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < LUMA_MACROS; m++) begin
-      if (lm_landing[m]) begin
-        lm_capture[m] <= lm_rdata[m][WORD_BITS-1:0];
-      end
-    end
-    for (int m = 0; m < CHROMA_MACROS; m++) begin
-      if (cm_landing[m]) begin
-        cm_capture[m] <= cm_rdata[m][WORD_BITS-1:0];
-      end
-    end
-  end
 
   // Follow each read step through the macro and the capture register
   logic [2:0] tag_valid;
   logic [2:0] tag_first;
-  logic [2:0] tag_bslot;
-  logic [2:0] tag_tslot;
   logic [2:0] tag_step  [3];
-  logic [1:0] tag_third [3];
-  logic [3:0] tag_even  [3];
-  logic [3:0] tag_odd   [3];
-  logic [4:0] tag_cg    [3];
-  logic [4:0] tag_cg1   [3];
+  logic [1:0] tag_third [2];
+  logic [3:0] tag_even  [2];
+  logic [3:0] tag_odd   [2];
+  logic [4:0] tag_cg    [2];
+  logic [4:0] tag_cg1   [2];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1051,8 +1083,6 @@ module ppf_linebuf (
       tag_step[0]  <= rd_step;
       tag_third[0] <= rd_third2 ? 2'd2 : (rd_third0 ? 2'd0 : 2'd1);
       tag_first[0] <= rd_first_strip;
-      tag_bslot[0] <= rd_cur_bslot;
-      tag_tslot[0] <= rd_cur_tslot;
       tag_even[0]  <= rd_even_req;
       tag_odd[0]   <= rd_odd_req;
       tag_cg[0]    <= rd_cg;
@@ -1061,139 +1091,186 @@ module ppf_linebuf (
     for (int i = 1; i < 3; i++) begin
       if (tag_valid[i-1]) begin
         tag_step[i]  <= tag_step[i-1];
-        tag_third[i] <= tag_third[i-1];
         tag_first[i] <= tag_first[i-1];
-        tag_bslot[i] <= tag_bslot[i-1];
-        tag_tslot[i] <= tag_tslot[i-1];
-        tag_even[i]  <= tag_even[i-1];
-        tag_odd[i]   <= tag_odd[i-1];
-        tag_cg[i]    <= tag_cg[i-1];
-        tag_cg1[i]   <= tag_cg1[i-1];
       end
+    end
+    if (tag_valid[0]) begin
+      tag_third[1] <= tag_third[0];
+      tag_even[1]  <= tag_even[0];
+      tag_odd[1]   <= tag_odd[0];
+      tag_cg[1]    <= tag_cg[0];
+      tag_cg1[1]   <= tag_cg1[0];
     end
   end
 
-  // Select captured words and columns
-  logic [WORD_BITS-1:0] land_even;
-  logic [WORD_BITS-1:0] land_odd;
-  logic [WORD_BITS-1:0] land_cw0;
-  logic [WORD_BITS-1:0] land_cw1;
-  logic [79:0]          land_bnd_luma;
-  logic [39:0]          land_bnd_chroma;
-  logic [99:0]          land_tap_luma;
-  logic [59:0]          land_tap_chroma;
-  logic [2:0]           land_step;
-  logic [1:0]           land_third;
-  logic                 land_valid;
-
-  assign land_valid = tag_valid[2];
-  assign land_step  = tag_step[2];
-  assign land_third = tag_third[2];
+  // Select words and columns as they leave the macros
+  logic [WORD_BITS-1:0] read_even;
+  logic [WORD_BITS-1:0] read_odd;
+  logic [WORD_BITS-1:0] read_cw0;
+  logic [WORD_BITS-1:0] read_cw1;
+  logic [99:0]          read_tap_luma;
+  logic [59:0]          read_tap_chroma;
 
   always_comb begin
-    land_even = '0;
-    land_odd  = '0;
-    land_cw0  = '0;
-    land_cw1  = '0;
+    read_even = '0;
+    read_odd  = '0;
+    read_cw0  = '0;
+    read_cw1  = '0;
     for (int i = 0; i < LUMA_MACROS / 2; i++) begin
-      land_even = land_even | (lm_capture[2 * i] & {WORD_BITS{tag_even[2][i]}});
-      land_odd  = land_odd | (lm_capture[2 * i + 1] & {WORD_BITS{tag_odd[2][i]}});
+      read_even = read_even | (lm_rdata[2 * i][WORD_BITS-1:0] & {WORD_BITS{tag_even[1][i]}});
+      read_odd  = read_odd | (lm_rdata[2 * i + 1][WORD_BITS-1:0] & {WORD_BITS{tag_odd[1][i]}});
     end
     for (int m = 0; m < CHROMA_MACROS; m++) begin
-      land_cw0 = land_cw0 | (cm_capture[m] & {WORD_BITS{tag_cg[2][m]}});
-      land_cw1 = land_cw1 | (cm_capture[m] & {WORD_BITS{tag_cg1[2][m]}});
+      read_cw0 = read_cw0 | (cm_rdata[m][WORD_BITS-1:0] & {WORD_BITS{tag_cg[1][m]}});
+      read_cw1 = read_cw1 | (cm_rdata[m][WORD_BITS-1:0] & {WORD_BITS{tag_cg1[1][m]}});
     end
-    case (land_third)
+    case (tag_third[1])
       2'd0: begin
-        land_bnd_luma   = land_even[79:0];
-        land_tap_luma   = land_even[99:0];
-        land_bnd_chroma = land_cw0[39:0];
-        land_tap_chroma = land_cw0[59:0];
+        read_tap_luma   = read_even[99:0];
+        read_tap_chroma = read_cw0[59:0];
       end
       2'd1: begin
-        land_bnd_luma   = {land_odd[39:0], land_even[119:80]};
-        land_tap_luma   = {land_odd[59:0], land_even[119:80]};
-        land_bnd_chroma = land_cw0[79:40];
-        land_tap_chroma = land_cw0[99:40];
+        read_tap_luma   = {read_odd[59:0], read_even[119:80]};
+        read_tap_chroma = read_cw0[99:40];
       end
       default: begin
-        land_bnd_luma   = land_odd[119:40];
-        land_tap_luma   = {land_even[19:0], land_odd[119:40]};
-        land_bnd_chroma = land_cw0[119:80];
-        land_tap_chroma = {land_cw1[19:0], land_cw0[119:80]};
+        read_tap_luma   = {read_even[19:0], read_odd[119:40]};
+        read_tap_chroma = {read_cw1[19:0], read_cw0[119:80]};
       end
     endcase
   end
 
-  // Fill the boundary slot
+  // Capture the selected columns; the boundary rows are the low columns
+  logic [99:0] land_tap_luma;
+  logic [59:0] land_tap_chroma;
+  logic [79:0] land_bnd_luma;
+  logic [39:0] land_bnd_chroma;
+  logic [2:0]  land_step;
+  logic        land_valid;
+
   always_ff @(posedge clk) begin
-    if (land_valid && !land_step[2]) begin
-      bnd_luma[tag_bslot[2]][land_step[1:0] * 80 +: 80]   <= land_bnd_luma;
-      bnd_chroma[tag_bslot[2]][land_step[1:0] * 40 +: 40] <= land_bnd_chroma;
+    if (tag_valid[1]) begin
+      land_tap_luma   <= read_tap_luma;
+      land_tap_chroma <= read_tap_chroma;
     end
   end
 
-  // Fill the tap entry; its two left columns come from the previous strip's
-  // entry, which still holds them because entries alternate
-  logic                land_tslot;
-  logic [19:0]         land_left_luma;
-  logic [19:0]         land_left_chroma;
+  assign land_valid      = tag_valid[2];
+  assign land_step       = tag_step[2];
+  assign land_bnd_luma   = land_tap_luma[79:0];
+  assign land_bnd_chroma = land_tap_chroma[39:0];
 
-  assign land_tslot = tag_tslot[2];
+  // Fill the boundary slot
+  logic bnd_fill;
+
+  assign bnd_fill = land_valid && !land_step[2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (bnd_fill && land_step[1:0] == 2'(k)) begin
+        bnd_luma[k * 80 +: 80]   <= land_bnd_luma;
+        bnd_chroma[k * 40 +: 40] <= land_bnd_chroma;
+      end
+    end
+  end
+
+  // Fill the tap entry; its two left columns come from the output entry,
+  // which holds the previous strip's entry by the time the first tap row lands
+  logic [19:0] land_left_luma;
+  logic [19:0] land_left_chroma;
+  logic        tap_land;
+  logic        tap_land_last;
 
   always_comb begin
-    land_left_luma   = tap_entry[!land_tslot][land_step[0] * 120 + 80 +: 20];
-    land_left_chroma = tap_entry[!land_tslot][240 + land_step[1:0] * 80 + 40 +: 20];
+    land_left_luma   = '0;
+    land_left_chroma = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (land_step[0] == 1'(k)) begin
+        land_left_luma = ~tap_out_n[k * 120 + 80 +: 20];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (land_step[1:0] == 2'(k)) begin
+        land_left_chroma = ~tap_out_n[240 + k * 80 + 40 +: 20];
+      end
+    end
     if (tag_first[2]) begin
       land_left_luma   = '0;
       land_left_chroma = '0;
     end
   end
 
+  assign tap_land      = land_valid && land_step[2];
+  assign tap_land_last = land_valid && land_step == 3'd7;
+
   always_ff @(posedge clk) begin
-    if (land_valid && land_step[2]) begin
-      if (!land_step[1]) begin
-        tap_entry[land_tslot][land_step[0] * 120 +: 120] <= {land_tap_luma, land_left_luma};
+    for (int k = 0; k < 2; k++) begin
+      if (tap_land && land_step[1:0] == 2'(k)) begin
+        tap_fill[k * 120 +: 120] <= {land_tap_luma, land_left_luma};
       end
-      tap_entry[land_tslot][240 + land_step[1:0] * 80 +: 80] <= {land_tap_chroma, land_left_chroma};
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (tap_land && land_step[1:0] == 2'(k)) begin
+        tap_fill[240 + k * 80 +: 80] <= {land_tap_chroma, land_left_chroma};
+      end
     end
   end
 
-  // Track slots and tap entries
+  // Move a filled entry to the output entry once that is free; the last
+  // columns bypass the fill entry when they land in the same cycle.
+  // The output entry is kept inverted because the kit's flip-flop has only
+  // an inverted output, which saves an inverter per bit on the copy and on
+  // the output.
+  assign tap_valid     = tap_out_full;
+  assign tap_data      = ~tap_out_n;
+  assign tap_pop       = tap_valid && tap_ready;
+  assign tap_move_now  = tap_land_last && (!tap_out_full || tap_pop);
+  assign tap_move_held = tap_fill_done && tap_pop;
+
+  always_ff @(posedge clk) begin
+    if (tap_move_now || tap_move_held) begin
+      tap_out_n[479:0] <= ~tap_fill[479:0];
+    end
+    if (tap_move_now) begin
+      tap_out_n[559:480] <= ~{land_tap_chroma, land_left_chroma};
+    end else if (tap_move_held) begin
+      tap_out_n[559:480] <= ~tap_fill[559:480];
+    end
+  end
+
+  // Track the boundary slot and tap entries
   logic emit_release;
 
   assign emit_release = emit_fire && emit_phase_end && (emit_phase == PH_CR_ABOVE);
-  assign tap_valid    = tap_full[tap_rd];
-  assign tap_data     = tap_entry[tap_rd];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      bnd_busy  <= '0;
-      bnd_ready <= '0;
-      tap_busy  <= '0;
-      tap_full  <= '0;
-      tap_rd    <= 1'b0;
+      bnd_busy      <= 1'b0;
+      bnd_ready     <= 1'b0;
+      tap_fills     <= '0;
+      tap_fill_done <= 1'b0;
+      tap_out_full  <= 1'b0;
     end else begin
       if (rd_start) begin
-        bnd_busy[rd_bslot] <= 1'b1;
-        if (rd_need_taps) begin
-          tap_busy[rd_tslot] <= 1'b1;
-        end
+        bnd_busy <= 1'b1;
       end
       if (land_valid && land_step == 3'd3) begin
-        bnd_ready[tag_bslot[2]] <= 1'b1;
+        bnd_ready <= 1'b1;
       end
       if (emit_release) begin
-        bnd_busy[emit_slot]  <= 1'b0;
-        bnd_ready[emit_slot] <= 1'b0;
+        bnd_busy  <= 1'b0;
+        bnd_ready <= 1'b0;
       end
-      if (land_valid && land_step == 3'd7) begin
-        tap_full[land_tslot] <= 1'b1;
+      tap_fills <= tap_fills + {1'b0, rd_start && rd_need_taps} - {1'b0, tap_move_now || tap_move_held};
+      if (tap_land_last && !tap_move_now) begin
+        tap_fill_done <= 1'b1;
+      end else if (tap_move_held) begin
+        tap_fill_done <= 1'b0;
       end
-      if (tap_valid && tap_ready) begin
-        tap_busy[tap_rd] <= 1'b0;
-        tap_full[tap_rd] <= 1'b0;
-        tap_rd           <= !tap_rd;
+      if (tap_move_now || tap_move_held) begin
+        tap_out_full <= 1'b1;
+      end else if (tap_pop) begin
+        tap_out_full <= 1'b0;
       end
     end
   end

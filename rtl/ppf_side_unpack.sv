@@ -42,8 +42,6 @@ module ppf_side_unpack (
   localparam int ROWS        = 8;
   localparam int ROW_BITS    = 45;
   localparam int CDEF_BITS   = 13;
-  localparam int V_DEPTH     = 1;
-  localparam int H_DEPTH     = 2;
   localparam int C_DEPTH     = 4;
 
   logic rst_q;
@@ -68,7 +66,8 @@ module ppf_side_unpack (
 
   logic [ENTRY_BITS-1:0] queue [QUEUE_DEPTH];
   logic [4:0]            queue_wr;
-  logic [4:0]            queue_rd;
+  logic [QUEUE_DEPTH-1:0] queue_rd;
+  logic [ENTRY_BITS-1:0] queue_head;
   logic [4:0]            queue_count;
   logic [4:0]            occupancy;
   logic                  head_valid;
@@ -82,11 +81,19 @@ module ppf_side_unpack (
   assign queue_write = in_valid && (queue_count != 5'(QUEUE_DEPTH));
   assign load_head   = (!head_valid || head_pop) && (queue_count != 5'd0);
 
+  // Read with a one-hot pointer, which keeps the 24-way selection to an AND-OR
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      queue_head = queue_head | (queue[e] & {ENTRY_BITS{queue_rd[e]}});
+  end
+
   always_ff @(posedge clk) begin
-    if (queue_write)
-      queue[queue_wr] <= in_entry;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      if (queue_write && queue_wr == 5'(e))
+        queue[e] <= in_entry;
     if (load_head)
-      head <= queue[queue_rd];
+      head <= queue_head;
   end
 
   logic [4:0] occupancy_next;
@@ -98,7 +105,7 @@ module ppf_side_unpack (
       in_valid    <= 1'b0;
       head_valid  <= 1'b0;
       queue_wr    <= '0;
-      queue_rd    <= '0;
+      queue_rd    <= QUEUE_DEPTH'(1);
       queue_count <= '0;
       occupancy   <= '0;
       ready_q     <= 1'b0;
@@ -113,7 +120,7 @@ module ppf_side_unpack (
       if (queue_write)
         queue_wr <= (queue_wr == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_wr + 5'd1;
       if (load_head)
-        queue_rd <= (queue_rd == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_rd + 5'd1;
+        queue_rd <= {queue_rd[QUEUE_DEPTH-2:0], queue_rd[QUEUE_DEPTH-1]};
       queue_count <= queue_count + {4'd0, queue_write} - {4'd0, load_head};
 
       occupancy <= occupancy_next;
@@ -153,15 +160,16 @@ module ppf_side_unpack (
   logic       pipe_busy;
 
   // Hold the parameter words
-  logic [ROWS*ROW_BITS-1:0]  vword [V_DEPTH];
-  logic [ROWS*ROW_BITS-1:0]  hword [H_DEPTH];
+  logic [ROWS*ROW_BITS-1:0]  vword_n;
+  logic [ROWS*ROW_BITS-1:0]  hword_build;
+  logic [ROWS*ROW_BITS-1:0]  hword_out_n;
   logic [ROWS*CDEF_BITS-1:0] cword [C_DEPTH];
   logic                      v_full;
-  logic                      h_wr;
-  logic                      h_rd;
-  logic [1:0]                h_count;
+  logic                      h_build_full;
+  logic                      h_out_full;
+  logic                      h_move;
   logic [1:0]                c_wr;
-  logic [1:0]                c_rd;
+  logic [C_DEPTH-1:0]        c_rd;
   logic [2:0]                c_count;
 
   logic room;
@@ -172,7 +180,7 @@ module ppf_side_unpack (
   logic words_push;
   logic frame_done;
 
-  assign room = !v_full && (h_count != 2'(H_DEPTH))
+  assign room = !v_full && !h_build_full
              && (!cfg_cdef_en || (c_count != 3'(C_DEPTH)));
 
   assign need_read   = (sbrow != 7'd0) && !strip[0];
@@ -627,32 +635,38 @@ module ppf_side_unpack (
 
   assign pipe_busy = s0_valid || s1_valid || s2_valid || s3_valid;
 
-  // Build each word in place at the write entry
+  // Build each word in place at the write entry; a new strip writes zeros
+  // to every row. The vertical word drives the output directly, so it is
+  // kept inverted like the horizontal output entry below.
+  logic [ROW_BITS-1:0]  build_vrow_n;
+  logic [ROW_BITS-1:0]  build_hrow;
+  logic [CDEF_BITS-1:0] build_crow;
+  logic [ROWS-1:0]      build_row;
+
+  assign build_vrow_n = ~s3_vrow | {ROW_BITS{strip_go}};
+  assign build_hrow   = s3_hrow & {ROW_BITS{!strip_go}};
+  assign build_crow   = s3_crow & {CDEF_BITS{!strip_go}};
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      build_row[r] = strip_go || (s3_valid && s3_row == 3'(r));
+  end
+
   always_ff @(posedge clk) begin
-    if (strip_go)
-      vword[0] <= '0;
-    else if (s3_valid)
+    for (int r = 0; r < ROWS; r++) begin
+      if (build_row[r]) begin
+        vword_n[r*ROW_BITS +: ROW_BITS]     <= build_vrow_n;
+        hword_build[r*ROW_BITS +: ROW_BITS] <= build_hrow;
+      end
+    end
+
+    if (h_move)
+      hword_out_n <= ~hword_build;
+
+    for (int e = 0; e < C_DEPTH; e++)
       for (int r = 0; r < ROWS; r++)
-        if (s3_row == 3'(r))
-          vword[0][r*ROW_BITS +: ROW_BITS] <= s3_vrow;
-
-    for (int e = 0; e < H_DEPTH; e++) begin
-      if (strip_go && h_wr == 1'(e))
-        hword[e] <= '0;
-      else if (s3_valid && h_wr == 1'(e))
-        for (int r = 0; r < ROWS; r++)
-          if (s3_row == 3'(r))
-            hword[e][r*ROW_BITS +: ROW_BITS] <= s3_hrow;
-    end
-
-    for (int e = 0; e < C_DEPTH; e++) begin
-      if (strip_go && c_wr == 2'(e))
-        cword[e] <= '0;
-      else if (s3_valid && c_wr == 2'(e))
-        for (int r = 0; r < ROWS; r++)
-          if (s3_row == 3'(r))
-            cword[e][r*CDEF_BITS +: CDEF_BITS] <= s3_crow;
-    end
+        if (build_row[r] && c_wr == 2'(e))
+          cword[e][r*CDEF_BITS +: CDEF_BITS] <= build_crow;
   end
 
   logic v_pop;
@@ -665,14 +679,19 @@ module ppf_side_unpack (
   assign c_pop  = cprm_valid && cprm_ready;
   assign c_push = words_push && cfg_cdef_en;
 
+  // Move a finished horizontal word to the output entry as soon as it is free,
+  // so the output needs no read multiplexer. The output entry is kept
+  // inverted because the kit's flip-flop has only an inverted output, which
+  // saves an inverter per bit on the copy and on the output.
+  assign h_move = (words_push && (!h_out_full || h_pop)) || (h_build_full && h_pop);
+
   always_ff @(posedge clk) begin
     if (rst_q || abort) begin
       v_full  <= 1'b0;
-      h_wr    <= '0;
-      h_rd    <= '0;
-      h_count <= '0;
+      h_build_full <= 1'b0;
+      h_out_full   <= 1'b0;
       c_wr    <= '0;
-      c_rd    <= '0;
+      c_rd    <= C_DEPTH'(1);
       c_count <= '0;
     end else begin
       if (words_push)
@@ -680,25 +699,34 @@ module ppf_side_unpack (
       else if (v_pop)
         v_full <= 1'b0;
 
+      if (words_push && h_out_full && !h_pop)
+        h_build_full <= 1'b1;
+      else if (h_pop)
+        h_build_full <= 1'b0;
       if (words_push)
-        h_wr <= !h_wr;
-      if (h_pop)
-        h_rd <= !h_rd;
-      h_count <= h_count + {1'b0, words_push} - {1'b0, h_pop};
+        h_out_full <= 1'b1;
+      else if (h_pop && !h_build_full)
+        h_out_full <= 1'b0;
 
       if (c_push)
         c_wr <= c_wr + 2'd1;
       if (c_pop)
-        c_rd <= c_rd + 2'd1;
+        c_rd <= {c_rd[C_DEPTH-2:0], c_rd[C_DEPTH-1]};
       c_count <= c_count + {2'd0, c_push} - {2'd0, c_pop};
     end
   end
 
   assign vprm_valid = v_full;
-  assign vprm_data  = vword[0];
-  assign hprm_valid = h_count != 2'd0;
-  assign hprm_data  = hword[h_rd];
+  assign vprm_data  = ~vword_n;
+  assign hprm_valid = h_out_full;
+  assign hprm_data  = ~hword_out_n;
   assign cprm_valid = c_count != 3'd0;
-  assign cprm_data  = cword[c_rd];
+
+  // Read the deringing words with a one-hot pointer
+  always_comb begin
+    cprm_data = '0;
+    for (int e = 0; e < C_DEPTH; e++)
+      cprm_data = cprm_data | (cword[e] & {ROWS*CDEF_BITS{c_rd[e]}});
+  end
 
 endmodule
