@@ -204,59 +204,85 @@ module ppf_dbk_horz (
   //--------------------------------------------------------------------------
 
   // The last edges of a strip trigger after its end, before the first edge of
-  // the next strip, so one register holds the word
-  logic [359:0] prm_current;
-  key_t         trigger_key;
-  logic         trigger;
-  logic         first_edge;
+  // the next strip, so one set of registers holds the word. The luma fields
+  // are kept in block-row order and move up one row at every top edge after
+  // the first, so the current row's fields are always at the head.
+  localparam int LUMA_BITS   = 2 * FIELD_BITS + 14;
+  localparam int CHROMA_BITS = 8;
+  localparam int BLOCK_ROWS  = 8;
+
+  key_t                   trigger_key;
+  logic                   trigger;
+  logic                   first_edge;
+  logic                   word_load;
+  logic                   word_shift;
+  logic [LUMA_BITS-1:0]   luma_fields   [BLOCK_ROWS];
+  logic [CHROMA_BITS-1:0] chroma_fields [BLOCK_ROWS];
+
+  // Keep top fields whole, middle fields as on and level, chroma as on, long and level
+  function automatic logic [LUMA_BITS-1:0] luma_part(input logic [WORD_ROW-1:0] row);
+    return {row[3*FIELD_BITS + 8], row[3*FIELD_BITS +: 6], row[2*FIELD_BITS + 8], row[2*FIELD_BITS +: 6],
+            row[0 +: 2*FIELD_BITS]};
+  endfunction
+
+  function automatic logic [CHROMA_BITS-1:0] chroma_part(input logic [WORD_ROW-1:0] row);
+    return {row[4*FIELD_BITS + 8], row[4*FIELD_BITS + 6], row[4*FIELD_BITS +: 6]};
+  endfunction
 
   assign trigger_key = keys[KEY_DELAY - 1];
   assign trigger     = keys_valid[KEY_DELAY - 1];
   assign first_edge  = trigger && trigger_key.first_in_strip;
   assign prm_block   = first_edge && !prm_valid;
   assign prm_ready   = first_edge && room && !rst_q && (in_valid || strip_start);
+  assign word_load   = prm_valid && prm_ready;
+  assign word_shift  = advance && trigger && !trigger_key.chroma && !trigger_key.middle
+                    && !trigger_key.first_in_strip;
 
   always_ff @(posedge clk) begin
-    if (prm_valid && prm_ready)
-      prm_current <= prm_data;
+    if (word_load)
+      for (int r = 0; r < BLOCK_ROWS; r++) begin
+        luma_fields[r]   <= luma_part(prm_data[WORD_ROW*r +: WORD_ROW]);
+        chroma_fields[r] <= chroma_part(prm_data[WORD_ROW*r +: WORD_ROW]);
+      end
+    else if (word_shift)
+      for (int r = 0; r < BLOCK_ROWS - 1; r++)
+        luma_fields[r] <= luma_fields[r + 1];
   end
 
   //--------------------------------------------------------------------------
   // Op sequencer: 8 luma or 4 chroma column ops an edge
   //--------------------------------------------------------------------------
 
-  logic [WORD_ROW-1:0]   word_row;
-  logic [FIELD_BITS-1:0] field_0;
-  logic [FIELD_BITS-1:0] field_1;
+  logic [LUMA_BITS-1:0]   luma_head;
+  logic [CHROMA_BITS-1:0] chroma_head;
+  logic [FIELD_BITS-1:0]  field_0;
+  logic [FIELD_BITS-1:0]  field_1;
 
   // Middle edges are 4 taps; at the superblock-row boundary luma is at most
   // 8 taps and chroma 4
-  function automatic logic [FIELD_BITS-1:0] luma_field(input logic [FIELD_BITS-1:0] f,
-                                                       input logic middle, input logic boundary);
-    logic [1:0] length;
-    length = middle ? 2'd0 : ((boundary && (f[7:6] == 2'd3)) ? 2'd2 : f[7:6]);
-    return {f[8], length, f[5:0]};
+  function automatic logic [FIELD_BITS-1:0] luma_field(input logic [FIELD_BITS-1:0] f, input logic boundary);
+    return {f[8], (boundary && (f[7:6] == 2'd3)) ? 2'd2 : f[7:6], f[5:0]};
   endfunction
 
-  function automatic logic [FIELD_BITS-1:0] chroma_field(input logic on, input logic long_taps,
-                                                         input logic [5:0] level, input logic boundary);
-    return {on, 1'b0, long_taps && !boundary, level};
-  endfunction
-
-  assign word_row = trigger_key.first_in_strip ? prm_data[WORD_ROW*trigger_key.block_row +: WORD_ROW]
-                                            : prm_current[WORD_ROW*trigger_key.block_row +: WORD_ROW];
-
+  // Take the first edge's row from the word itself; a top edge after it moves the rows up
   always_comb begin
+    if (trigger_key.first_in_strip)
+      luma_head = luma_part(prm_data[0 +: WORD_ROW]);
+    else if (trigger_key.middle)
+      luma_head = luma_fields[0];
+    else
+      luma_head = luma_fields[1];
+    chroma_head = chroma_fields[trigger_key.block_row];
+
     if (trigger_key.chroma) begin
-      field_0 = chroma_field(word_row[4*FIELD_BITS + 8], word_row[4*FIELD_BITS + 6],
-                             word_row[4*FIELD_BITS +: 6], trigger_key.boundary);
+      field_0 = {chroma_head[7], 1'b0, chroma_head[6] && !trigger_key.boundary, chroma_head[5:0]};
       field_1 = field_0;
     end else if (trigger_key.middle) begin
-      field_0 = luma_field(word_row[2*FIELD_BITS +: FIELD_BITS], 1'b1, 1'b0);
-      field_1 = luma_field(word_row[3*FIELD_BITS +: FIELD_BITS], 1'b1, 1'b0);
+      field_0 = {luma_head[2*FIELD_BITS + 6], 2'd0, luma_head[2*FIELD_BITS +: 6]};
+      field_1 = {luma_head[2*FIELD_BITS + 13], 2'd0, luma_head[2*FIELD_BITS + 7 +: 6]};
     end else begin
-      field_0 = luma_field(word_row[0 +: FIELD_BITS], 1'b0, trigger_key.boundary);
-      field_1 = luma_field(word_row[FIELD_BITS +: FIELD_BITS], 1'b0, trigger_key.boundary);
+      field_0 = luma_field(luma_head[0 +: FIELD_BITS], trigger_key.boundary);
+      field_1 = luma_field(luma_head[FIELD_BITS +: FIELD_BITS], trigger_key.boundary);
     end
   end
 
@@ -380,6 +406,7 @@ module ppf_dbk_horz (
 
   ppf_edge_filter #(
     .WIDE      (1'b1),
+    .CARRY     (1'b1),
     .TAG_WIDTH (3)
   ) u_filter (
     .clk         (clk),
@@ -393,6 +420,8 @@ module ppf_dbk_horz (
     .in_p        (filter_in_p),
     .in_q        (tap_q),
     .in_tag      ({tap_chroma, tap_lane}),
+    .near_2      ('0),
+    .near_3      ('0),
     .out_valid   (filter_valid),
     .out_tag     (filter_tag),
     .out_p       (filter_p),

@@ -141,14 +141,32 @@ module ppf_dbk_vert (
     end
   end
 
-  // Take the strip's word with its first beat
-  logic [359:0] prm_current;
+  // Take the strip's word with its first beat. The luma fields are kept in
+  // block-row order and move up one row after each block row, so the current
+  // row's fields are always at the head; the chroma fields are picked by row.
+  localparam int LUMA_BITS   = 2 * FIELD_BITS + 14;
+  localparam int CHROMA_BITS = 8;
+  localparam int BLOCK_ROWS  = 8;
 
-  assign prm_ready = in_take && strip_first;
+  logic [LUMA_BITS-1:0]   luma_fields   [BLOCK_ROWS];
+  logic [CHROMA_BITS-1:0] chroma_fields [BLOCK_ROWS];
+  logic                   word_shift;
+
+  assign prm_ready  = in_take && strip_first;
+  assign word_shift = beat_take && (plane == 2'd0) && half && (row[2:0] == 3'd7);
 
   always_ff @(posedge clk) begin
     if (prm_ready)
-      prm_current <= prm_data;
+      for (int r = 0; r < BLOCK_ROWS; r++) begin
+        luma_fields[r]   <= {prm_data[WORD_ROW*r + 3*FIELD_BITS + 8], prm_data[WORD_ROW*r + 3*FIELD_BITS +: 6],
+                             prm_data[WORD_ROW*r + 2*FIELD_BITS + 8], prm_data[WORD_ROW*r + 2*FIELD_BITS +: 6],
+                             prm_data[WORD_ROW*r +: 2*FIELD_BITS]};
+        chroma_fields[r] <= {prm_data[WORD_ROW*r + 4*FIELD_BITS + 8], prm_data[WORD_ROW*r + 4*FIELD_BITS + 6],
+                             prm_data[WORD_ROW*r + 4*FIELD_BITS +: 6]};
+      end
+    else if (word_shift)
+      for (int r = 0; r < BLOCK_ROWS - 1; r++)
+        luma_fields[r] <= luma_fields[r + 1];
   end
 
   //--------------------------------------------------------------------------
@@ -237,10 +255,9 @@ module ppf_dbk_vert (
   logic [6:0]            row_middle;
   logic [ROW_BITS-1:0]   row_old;
   logic [ROW_BITS-1:0]   row_new;
-  logic [WORD_ROW-1:0]   word_row;
+  logic [CHROMA_BITS-1:0] chroma_head;
 
-  assign word_row = (plane == 2'd0) ? prm_current[WORD_ROW*row[5:3] +: WORD_ROW]
-                                    : prm_current[WORD_ROW*row[4:2] +: WORD_ROW];
+  assign chroma_head = chroma_fields[row[4:2]];
 
   always_ff @(posedge clk) begin
     if (rst_q)
@@ -267,11 +284,9 @@ module ppf_dbk_vert (
       row_first_strip <= !draining && (strip == 9'd0);
       row_drain       <= draining;
       row_first       <= (plane == 2'd0) && (row == 6'd0);
-      row_left        <= (plane == 2'd0) ? word_row[FIELD_BITS*row[2] +: FIELD_BITS]
-                                         : word_row[4*FIELD_BITS +: FIELD_BITS];
-      row_middle      <= (plane == 2'd0) ? {word_row[2*FIELD_BITS + FIELD_BITS*row[2] + 8],
-                                            word_row[2*FIELD_BITS + FIELD_BITS*row[2] +: 6]}
-                                         : '0;
+      row_left        <= (plane == 2'd0) ? luma_fields[0][FIELD_BITS*row[2] +: FIELD_BITS]
+                                         : {chroma_head[7], 1'b0, chroma_head[6:0]};
+      row_middle      <= (plane == 2'd0) ? luma_fields[0][2*FIELD_BITS + 7*row[2] +: 7] : '0;
     end
   end
 
@@ -289,6 +304,8 @@ module ppf_dbk_vert (
   logic [59:0] left_out_q;
   logic [5:0]  left_write_p;
   logic [5:0]  left_write_q;
+  logic [19:0] left_near_2;
+  logic [39:0] left_near_3;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -301,6 +318,7 @@ module ppf_dbk_vert (
 
   ppf_edge_filter #(
     .WIDE      (1'b1),
+    .CARRY     (1'b0),
     .TAG_WIDTH (1)
   ) u_left (
     .clk         (clk),
@@ -314,6 +332,8 @@ module ppf_dbk_vert (
     .in_p        (left_p),
     .in_q        (left_q),
     .in_tag      (row_luma),
+    .near_2      (left_near_2),
+    .near_3      (left_near_3),
     .out_valid   (left_out_valid),
     .out_tag     (left_out_luma),
     .out_p       (left_out_p),
@@ -363,6 +383,12 @@ module ppf_dbk_vert (
       end
   end
 
+  // Give the filter the line's near samples from the carried rows. Stage 1
+  // of the carry holds the rows true and stage 2 inverted.
+  assign left_near_2 = {pipe_new[1][0 +: SAMPLE_BITS], pipe_old[1][SAMPLE_BITS*7 +: SAMPLE_BITS]};
+  assign left_near_3 = ~{pipe_new[2][SAMPLE_BITS +: SAMPLE_BITS], pipe_new[2][0 +: SAMPLE_BITS],
+                         pipe_old[2][SAMPLE_BITS*6 +: SAMPLE_BITS], pipe_old[2][SAMPLE_BITS*7 +: SAMPLE_BITS]};
+
   // Merge the left-edge results
   logic [ROW_BITS-1:0] merged_old;
   logic [ROW_BITS-1:0] merged_new;
@@ -384,12 +410,11 @@ module ppf_dbk_vert (
 
   logic                  mid_valid       [MID_STAGES + 1];
   logic                  mid_luma;
-  logic                  mid_first_strip [2];
+  logic                  mid_first_strip;
   logic                  mid_drain       [MID_STAGES + 1];
   logic                  mid_first       [MID_STAGES + 1];
   logic [6:0]            mid_field;
-  logic [BEAT_BITS-1:0]  mid_old_left;
-  logic [BEAT_BITS-1:0]  mid_old_right   [2];
+  logic [BEAT_BITS-1:0]  mid_old_right;
   logic [ROW_BITS-1:0]   mid_new         [MID_STAGES + 1];
 
   always_ff @(posedge clk) begin
@@ -406,17 +431,12 @@ module ppf_dbk_vert (
   always_ff @(posedge clk) begin
     if (advance && pipe_valid[ROW_STAGES - 1]) begin
       mid_luma           <= left_out_luma;
-      mid_first_strip[0] <= pipe_first_strip[ROW_STAGES - 1];
+      mid_first_strip    <= pipe_first_strip[ROW_STAGES - 1];
       mid_drain[0]       <= pipe_drain[ROW_STAGES - 1];
       mid_first[0]       <= pipe_first[ROW_STAGES - 1];
       mid_field          <= pipe_middle[ROW_STAGES - 1];
-      mid_old_left       <= merged_old[BEAT_BITS-1:0];
-      mid_old_right[0]   <= merged_old[ROW_BITS-1:BEAT_BITS];
+      mid_old_right      <= merged_old[ROW_BITS-1:BEAT_BITS];
       mid_new[0]         <= merged_new;
-    end
-    if (advance && mid_valid[0]) begin
-      mid_first_strip[1] <= mid_first_strip[0];
-      mid_old_right[1]   <= ~mid_old_right[0];
     end
     for (int i = 1; i <= MID_STAGES; i++)
       if (advance && mid_valid[i - 1]) begin
@@ -435,6 +455,12 @@ module ppf_dbk_vert (
   logic [5:0]  middle_write_p;
   logic [5:0]  middle_write_q;
 
+  logic [39:0] middle_near_3;
+
+  // Take the near samples again from stage 3 of the carry, which holds the row inverted
+  assign middle_near_3 = ~{mid_new[3][SAMPLE_BITS*5 +: SAMPLE_BITS], mid_new[3][SAMPLE_BITS*4 +: SAMPLE_BITS],
+                           mid_new[3][SAMPLE_BITS*2 +: SAMPLE_BITS], mid_new[3][SAMPLE_BITS*3 +: SAMPLE_BITS]};
+
   // Only p1..q1 reach the 4-tap filter; the outer taps repeat them
   always_comb
     for (int i = 0; i < 7; i++) begin
@@ -444,6 +470,7 @@ module ppf_dbk_vert (
 
   ppf_edge_filter #(
     .WIDE      (1'b0),
+    .CARRY     (1'b0),
     .TAG_WIDTH (1)
   ) u_middle (
     .clk         (clk),
@@ -457,6 +484,8 @@ module ppf_dbk_vert (
     .in_p        (middle_p),
     .in_q        (middle_q),
     .in_tag      (mid_luma),
+    .near_2      ('0),
+    .near_3      (middle_near_3),
     .out_valid   (middle_out_valid),
     .out_tag     (middle_out_luma),
     .out_p       (middle_out_p),
@@ -502,7 +531,7 @@ module ppf_dbk_vert (
   // Send the finished stored row and write the new row back
   //--------------------------------------------------------------------------
 
-  // Every beat leaves 7 advances and is stored 11 advances after it arrived: a
+  // Every beat leaves 6 advances and is stored 11 advances after it arrived: a
   // luma row's left half one advance before its right half, a chroma beat
   // with the right half's timing.
   logic send_left;
@@ -510,10 +539,10 @@ module ppf_dbk_vert (
   logic store_left;
   logic store_right;
 
-  assign send_left   = mid_valid[0] && mid_luma && !mid_first_strip[0];
-  assign send_right  = mid_valid[1] && !mid_first_strip[1];
+  assign send_left   = pipe_valid[ROW_STAGES - 1] && left_out_luma && !pipe_first_strip[ROW_STAGES - 1];
+  assign send_right  = mid_valid[0] && !mid_first_strip;
   assign push        = advance && (send_left || send_right);
-  assign push_data   = send_left ? mid_old_left : ~mid_old_right[1];
+  assign push_data   = send_left ? merged_old[BEAT_BITS-1:0] : mid_old_right;
 
   assign store_left    = mid_valid[MID_STAGES] && middle_out_luma && !mid_drain[MID_STAGES];
   assign store_right   = done_valid && !done_drain;

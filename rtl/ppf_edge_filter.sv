@@ -2,6 +2,7 @@
 
 module ppf_edge_filter #(
   parameter bit WIDE      = 1'b1,
+  parameter bit CARRY     = 1'b1,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                 clk,
@@ -17,6 +18,11 @@ module ppf_edge_filter #(
   input  logic [69:0]          in_q,
   input  logic [TAG_WIDTH-1:0] in_tag,
 
+  // The line's p0 and q0 again two advances later, and p0, p1, q0, q1 three
+  // advances later, from a caller that keeps the line itself (CARRY = 0)
+  input  logic [19:0]          near_2,
+  input  logic [39:0]          near_3,
+
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic [59:0]          out_p,
@@ -28,22 +34,27 @@ module ppf_edge_filter #(
   // Lengths: 0 is 4 taps, 1 is 6, 2 is 8, 3 is 14
   localparam logic [1:0] LENGTH_4  = 2'd0;
   localparam logic [1:0] LENGTH_6  = 2'd1;
-  localparam logic [1:0] LENGTH_8  = 2'd2;
   localparam logic [1:0] LENGTH_14 = 2'd3;
 
-  function automatic logic [9:0] distance(input logic [9:0] a, input logic [9:0] b);
-    logic [10:0] forward;
-    logic [9:0]  backward;
-    forward  = {1'b0, a} - {1'b0, b};
-    backward = b - a;
-    return forward[10] ? backward : forward[9:0];
+  // Filter kinds after the flatness decision
+  localparam logic [1:0] KIND_NARROW = 2'd0;
+  localparam logic [1:0] KIND_6      = 2'd1;
+  localparam logic [1:0] KIND_8      = 2'd2;
+  localparam logic [1:0] KIND_14     = 2'd3;
+
+  localparam int SLOTS = 6;
+
+  function automatic logic [10:0] difference(input logic [9:0] a, input logic [9:0] b);
+    return {1'b0, a} - {1'b0, b};
   endfunction
 
-  // True when the samples differ by at most 4 (the flatness bound at 10 bits)
-  function automatic logic near(input logic [9:0] a, input logic [9:0] b);
-    logic [10:0] d;
-    d = {1'b0, a} - {1'b0, b};
-    return ((d[10:3] == 8'd0) && (!d[2] || (d[1:0] == 2'd0))) || (&d[10:2]);
+  // True when |d| <= 4 * bound. The magnitude is taken in ones' complement,
+  // which is |d| - 1 for a negative d, and the compare allows for it.
+  function automatic logic bounded(input logic [10:0] d, input logic [5:0] bound);
+    logic [9:0] magnitude;
+    magnitude = d[9:0] ^ {10{d[10]}};
+    return (magnitude[9:2] < {2'd0, bound})
+        || ((magnitude[9:2] == {2'd0, bound}) && !d[10] && (magnitude[1:0] == 2'd0));
   endfunction
 
   function automatic logic [9:0] clip_pixel(input logic signed [11:0] v);
@@ -55,26 +66,31 @@ module ppf_edge_filter #(
       return v[9:0];
   endfunction
 
-  // Unpack the line: x[0] is p6, x[6] is p0, x[7] is q0, x[13] is q6
-  logic [9:0] x [14];
+  // Unpack the line: p[0] and q[0] are nearest the edge
+  logic [9:0] p [7];
+  logic [9:0] q [7];
 
   always_comb
     for (int i = 0; i < 7; i++) begin
-      x[6 - i] = in_p[10*i +: 10];
-      x[7 + i] = in_q[10*i +: 10];
+      p[i] = in_p[10*i +: 10];
+      q[i] = in_q[10*i +: 10];
     end
 
   //--------------------------------------------------------------------------
-  // Stage 1: thresholds, sample distances, narrow-filter terms
+  // Stage 1: thresholds, differences, masks and flatness
   //--------------------------------------------------------------------------
 
-  logic [1:0]         shift;
-  logic [5:0]         scaled;
-  logic [5:0]         ceiling;
-  logic [5:0]         limit;
-  logic [7:0]         blimit;
-  logic signed [10:0] p1_q1;
-  logic signed [9:0]  narrow_a;
+  logic [1:0]  shift;
+  logic [5:0]  scaled;
+  logic [5:0]  ceiling;
+  logic [5:0]  limit;
+  logic [7:0]  blimit;
+  logic [10:0] diff_p1;
+  logic [10:0] diff_q1;
+  logic [10:0] diff_a;
+  logic [10:0] diff_b;
+  logic        hev;
+  logic        mask_4;
 
   always_comb begin
     shift   = (sharpness > 3'd4) ? 2'd2 : ((sharpness != 3'd0) ? 2'd1 : 2'd0);
@@ -88,32 +104,27 @@ module ppf_edge_filter #(
       limit = scaled;
     blimit = {1'b0, in_level, 1'b0} + 8'd4 + {2'd0, limit};
 
-    p1_q1 = $signed({1'b0, x[5]}) - $signed({1'b0, x[8]});
-    if (p1_q1 > 11'sd511)
-      narrow_a = 10'sd511;
-    else if (p1_q1 < -11'sd512)
-      narrow_a = -10'sd512;
-    else
-      narrow_a = p1_q1[9:0];
+    diff_p1 = difference(p[1], p[0]);
+    diff_q1 = difference(q[1], q[0]);
+    diff_a  = difference(p[0], q[0]);
+    diff_b  = difference(p[1], q[1]);
+    hev     = !bounded(diff_p1, {4'd0, in_level[5:4]}) || !bounded(diff_q1, {4'd0, in_level[5:4]});
+    mask_4  = bounded(diff_p1, limit) && bounded(diff_q1, limit);
   end
+
+  // Wide-filter masks, tied off in the narrow-only build
+  logic       wide_mask;
+  logic [1:0] kind;
 
   logic                 s1_valid;
   logic                 s1_on;
-  logic [1:0]           s1_length;
   logic [TAG_WIDTH-1:0] s1_tag;
-  logic [5:0]           s1_limit;
+  logic                 s1_mask;
+  logic                 s1_hev;
+  logic [1:0]           s1_kind;
   logic [7:0]           s1_blimit;
-  logic [1:0]           s1_thresh;
-  logic [9:0]           s1_p1_p0;
-  logic [9:0]           s1_q1_q0;
-  logic [9:0]           s1_p0_q0;
-  logic [8:0]           s1_p1_q1_half;
-  logic signed [9:0]    s1_narrow_a;
-  logic signed [10:0]   s1_narrow_b;
-  logic [9:0]           s1_p1;
-  logic [9:0]           s1_p0;
-  logic [9:0]           s1_q0;
-  logic [9:0]           s1_q1;
+  logic [10:0]          s1_diff_a;
+  logic [10:0]          s1_diff_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,162 +137,158 @@ module ppf_edge_filter #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_length <= WIDE ? in_length : LENGTH_4;
-      s1_tag    <= in_tag;
-    end
+    if (advance)
+      s1_tag <= in_tag;
   end
 
   always_ff @(posedge clk) begin
     if (advance && in_valid && in_on) begin
-      s1_limit    <= limit;
-      s1_blimit   <= blimit;
-      s1_thresh   <= in_level[5:4];
-      s1_p1_p0    <= distance(x[5], x[6]);
-      s1_q1_q0    <= distance(x[8], x[7]);
-      s1_p0_q0    <= distance(x[6], x[7]);
-      s1_p1_q1_half <= 9'(distance(x[5], x[8]) >> 1);
-      s1_narrow_a <= narrow_a;
-      s1_narrow_b <= $signed({1'b0, x[7]}) - $signed({1'b0, x[6]});
-      s1_p1       <= x[5];
-      s1_p0       <= x[6];
-      s1_q0       <= x[7];
-      s1_q1       <= x[8];
+      s1_mask    <= mask_4 && wide_mask;
+      s1_hev     <= hev;
+      s1_kind    <= kind;
+      s1_blimit  <= blimit;
+      s1_diff_a  <= diff_a;
+      s1_diff_b  <= diff_b;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stage 2: threshold compares, flatness, narrow-filter sums
+  // Stage 2: filter decision, narrow-filter sum
   //--------------------------------------------------------------------------
 
-  logic [7:0]         s1_l;
-  logic [3:0]         s1_t;
-  logic               hev;
-  logic               mask_4;
-  logic [11:0]        base_sum;
-  logic signed [12:0] narrow_3b;
-  logic signed [12:0] narrow_hev;
+  // 2|a| + (|b| >> 1) <= B with a = p0 - q0, b = p1 - q1, taking the
+  // magnitudes in ones' complement and moving the corrections to the bound.
+  // The test is the sign of the sum minus the bound minus one.
+  logic [9:0]         magnitude_a;
+  logic [9:0]         magnitude_b;
+  logic [12:0]        base_sum;
+  logic [9:0]         base_bound;
+  logic               apply;
+  logic signed [9:0]  narrow_select;
+  logic signed [12:0] narrow_sum;
 
   always_comb begin
-    s1_l       = {s1_limit, 2'b00};
-    s1_t       = {s1_thresh, 2'b00};
-    hev        = (s1_p1_p0 > {6'd0, s1_t}) || (s1_q1_q0 > {6'd0, s1_t});
-    mask_4     = (s1_p1_p0 <= {2'd0, s1_l}) && (s1_q1_q0 <= {2'd0, s1_l});
-    base_sum   = {1'b0, s1_p0_q0, 1'b0} + {3'd0, s1_p1_q1_half};
-    narrow_3b  = 13'(s1_narrow_b) + (13'(s1_narrow_b) <<< 1);
-    narrow_hev = 13'(s1_narrow_a) + 13'(s1_narrow_b) + (13'(s1_narrow_b) <<< 1);
+    magnitude_a = s1_diff_a[9:0] ^ {10{s1_diff_a[10]}};
+    magnitude_b = s1_diff_b[9:0] ^ {10{s1_diff_b[10]}};
+    base_bound  = {s1_blimit - {7'd0, s1_diff_a[10]}, s1_diff_a[10], 1'b0};
+    base_sum    = {2'd0, magnitude_a, s1_diff_b[10] && magnitude_b[0]} + {4'd0, magnitude_b[9:1]}
+                + ~{3'd0, base_bound};
+    apply       = s1_on && s1_mask && ($signed(base_sum) < 0);
+
+    // f = c(p1 - q1) when hev, plus 3 (q0 - p0), biased by 4 for the rounding of f1
+    if (!s1_hev)
+      narrow_select = '0;
+    else if ($signed(s1_diff_b) > 11'sd511)
+      narrow_select = 10'sd511;
+    else if ($signed(s1_diff_b) < -11'sd512)
+      narrow_select = -10'sd512;
+    else
+      narrow_select = s1_diff_b[9:0];
+    narrow_sum = 13'(narrow_select) - 13'($signed(s1_diff_a)) - (13'($signed(s1_diff_a)) <<< 1) + 13'sd4;
   end
 
   logic                 s2_valid;
-  logic                 s2_on;
-  logic [1:0]           s2_length;
   logic [TAG_WIDTH-1:0] s2_tag;
+  logic                 s2_apply;
+  logic                 s2_on;
   logic                 s2_hev;
-  logic                 s2_mask_4;
-  logic [11:0]          s2_base_sum;
-  logic [9:0]           s2_b;
-  logic signed [12:0]   s2_narrow_3b;
-  logic signed [12:0]   s2_narrow_hev;
-  logic [9:0]           s2_p1;
-  logic [9:0]           s2_p0;
-  logic [9:0]           s2_q0;
-  logic [9:0]           s2_q1;
+  logic [1:0]           s2_kind;
+  logic signed [12:0]   s2_narrow_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
       s2_on    <= 1'b0;
+      s2_apply <= 1'b0;
     end else if (advance) begin
       s2_valid <= s1_valid;
       s2_on    <= s1_on;
+      s2_apply <= apply;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_length <= s1_length;
-      s2_tag    <= s1_tag;
-    end
+    if (advance)
+      s2_tag <= s1_tag;
   end
 
   always_ff @(posedge clk) begin
     if (advance && s1_on) begin
-      s2_hev        <= hev;
-      s2_mask_4     <= mask_4;
-      s2_base_sum   <= base_sum;
-      s2_b          <= {s1_blimit, 2'b00};
-      s2_narrow_3b  <= narrow_3b;
-      s2_narrow_hev <= narrow_hev;
-      s2_p1         <= s1_p1;
-      s2_p0         <= s1_p0;
-      s2_q0         <= s1_q0;
-      s2_q1         <= s1_q1;
+      s2_hev        <= s1_hev;
+      s2_kind       <= s1_kind;
+      s2_narrow_sum <= narrow_sum;
     end
   end
 
+  // Near samples for the later stages: carried here, or supplied again
+  logic [9:0] base_p0;
+  logic [9:0] base_q0;
+  logic [9:0] line_p1;
+  logic [9:0] line_p0;
+  logic [9:0] line_q0;
+  logic [9:0] line_q1;
+
+  if (CARRY) begin : g_carry
+
+    logic [39:0] near_stage [1:3];
+
+    always_ff @(posedge clk) begin
+      if (advance && in_valid && in_on)
+        near_stage[1] <= {q[1], q[0], p[1], p[0]};
+      if (advance && s1_on)
+        near_stage[2] <= near_stage[1];
+      if (advance && s2_on)
+        near_stage[3] <= near_stage[2];
+    end
+
+    assign base_p0 = near_stage[2][9:0];
+    assign base_q0 = near_stage[2][29:20];
+    assign line_p0 = near_stage[3][9:0];
+    assign line_p1 = near_stage[3][19:10];
+    assign line_q0 = near_stage[3][29:20];
+    assign line_q1 = near_stage[3][39:30];
+
+  end else begin : g_late
+
+    assign base_p0 = near_2[9:0];
+    assign base_q0 = near_2[19:10];
+    assign line_p0 = near_3[9:0];
+    assign line_p1 = near_3[19:10];
+    assign line_q0 = near_3[29:20];
+    assign line_q1 = near_3[39:30];
+
+  end
+
   //--------------------------------------------------------------------------
-  // Stage 3: filter decision, narrow-filter steps
+  // Stage 3: narrow-filter steps
   //--------------------------------------------------------------------------
 
-  // Wide-filter terms and masks, tied off in the narrow-only build
-  logic        s2_mask_6;
-  logic        s2_mask_8;
-  logic        s2_flat_6;
-  logic        s2_flat_8;
-  logic        s2_flat_14;
-  logic [59:0] s3_wide_14_p;
-  logic [59:0] s3_wide_14_q;
-  logic [29:0] s3_wide_8_p;
-  logic [29:0] s3_wide_8_q;
-  logic [19:0] s3_wide_6_p;
-  logic [19:0] s3_wide_6_q;
-
-  logic               apply;
-  logic               flat;
-  logic               use_narrow;
-  logic               use_14;
-  logic               use_8;
-  logic signed [12:0] narrow_x;
-  logic signed [9:0]  step_4;
-  logic signed [9:0]  step_3;
-  logic signed [8:0]  step_12;
-  logic signed [6:0]  f1;
-  logic signed [6:0]  f2;
-  logic signed [6:0]  half_f1;
+  // f1 = c(c(x)+4)>>3 equals clip((x+4)>>3, -64, 63), f2 the same with 3,
+  // and (f1+1)>>1 equals clip((x+12)>>4, -32, 32); the sum holds x+4
+  logic signed [9:0] step_1;
+  logic signed [9:0] step_2;
+  logic signed [8:0] step_half;
+  logic signed [6:0] f1;
+  logic signed [6:0] f2;
+  logic signed [6:0] half_f1;
 
   always_comb begin
-    apply = s2_on && s2_mask_4 && (s2_base_sum <= {2'd0, s2_b})
-         && ((s2_length == LENGTH_4) || s2_mask_6)
-         && (!s2_length[1] || s2_mask_8);
-    flat       = (s2_length == LENGTH_6) ? s2_flat_6 : s2_flat_8;
-    use_narrow = (s2_length == LENGTH_4) || !flat;
-    use_14     = (s2_length == LENGTH_14) && flat && s2_flat_14;
-    use_8      = ((s2_length == LENGTH_8) || ((s2_length == LENGTH_14) && !s2_flat_14)) && flat;
-
-    // f1 = c(c(x)+4)>>3 equals clip((x+4)>>3, -64, 63); (f1+1)>>1 equals clip((x+12)>>4, -32, 32)
-    narrow_x = s2_hev ? s2_narrow_hev : s2_narrow_3b;
-    step_4   = 10'((narrow_x + 13'sd4) >>> 3);
-    step_3   = 10'((narrow_x + 13'sd3) >>> 3);
-    step_12  = 9'((narrow_x + 13'sd12) >>> 4);
-    f1       = (step_4 > 10'sd63) ? 7'sd63 : ((step_4 < -10'sd64) ? -7'sd64 : step_4[6:0]);
-    f2       = (step_3 > 10'sd63) ? 7'sd63 : ((step_3 < -10'sd64) ? -7'sd64 : step_3[6:0]);
-    half_f1  = (step_12 > 9'sd32) ? 7'sd32 : ((step_12 < -9'sd32) ? -7'sd32 : step_12[6:0]);
+    step_1    = 10'(s2_narrow_sum >>> 3);
+    step_2    = 10'((s2_narrow_sum - 13'sd1) >>> 3);
+    step_half = 9'((s2_narrow_sum + 13'sd8) >>> 4);
+    f1        = (step_1 > 10'sd63) ? 7'sd63 : ((step_1 < -10'sd64) ? -7'sd64 : step_1[6:0]);
+    f2        = (step_2 > 10'sd63) ? 7'sd63 : ((step_2 < -10'sd64) ? -7'sd64 : step_2[6:0]);
+    half_f1   = (step_half > 9'sd32) ? 7'sd32 : ((step_half < -9'sd32) ? -7'sd32 : step_half[6:0]);
   end
 
   logic                 s3_valid;
   logic [TAG_WIDTH-1:0] s3_tag;
   logic                 s3_apply;
   logic                 s3_hev;
-  logic                 s3_narrow;
-  logic                 s3_use_14;
-  logic                 s3_use_8;
+  logic [1:0]           s3_kind;
   logic signed [6:0]    s3_f1;
   logic signed [6:0]    s3_f2;
   logic signed [6:0]    s3_half_f1;
-  logic [9:0]           s3_p1;
-  logic [9:0]           s3_p0;
-  logic [9:0]           s3_q0;
-  logic [9:0]           s3_q1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,7 +296,7 @@ module ppf_edge_filter #(
       s3_apply <= 1'b0;
     end else if (advance) begin
       s3_valid <= s2_valid;
-      s3_apply <= apply;
+      s3_apply <= s2_apply;
     end
   end
 
@@ -301,67 +308,40 @@ module ppf_edge_filter #(
   always_ff @(posedge clk) begin
     if (advance && s2_on) begin
       s3_hev     <= s2_hev;
-      s3_narrow  <= use_narrow;
-      s3_use_14  <= use_14;
-      s3_use_8   <= use_8;
+      s3_kind    <= s2_kind;
       s3_f1      <= f1;
       s3_f2      <= f2;
       s3_half_f1 <= half_f1;
-      s3_p1      <= s2_p1;
-      s3_p0      <= s2_p0;
-      s3_q0      <= s2_q0;
-      s3_q1      <= s2_q1;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stage 4: narrow-filter outputs, output select
+  // Stage 4: narrow-filter outputs, wide-filter sums, output select
   //--------------------------------------------------------------------------
 
-  logic [9:0] narrow_p0;
-  logic [9:0] narrow_p1;
-  logic [9:0] narrow_q0;
-  logic [9:0] narrow_q1;
-  logic [9:0] select_p [6];
-  logic [9:0] select_q [6];
+  logic [9:0] wide_p [SLOTS];
+  logic [9:0] wide_q [SLOTS];
+  logic [9:0] select_p [SLOTS];
+  logic [9:0] select_q [SLOTS];
   logic [5:0] write_p;
-  logic [5:0] write_q;
 
   always_comb begin
-    narrow_q0 = clip_pixel($signed({2'd0, s3_q0}) - 12'(s3_f1));
-    narrow_p0 = clip_pixel($signed({2'd0, s3_p0}) + 12'(s3_f2));
-    narrow_q1 = clip_pixel($signed({2'd0, s3_q1}) - 12'(s3_half_f1));
-    narrow_p1 = clip_pixel($signed({2'd0, s3_p1}) + 12'(s3_half_f1));
-
-    for (int i = 0; i < 6; i++) begin
-      if (s3_use_14) begin
-        select_p[i] = s3_wide_14_p[10*i +: 10];
-        select_q[i] = s3_wide_14_q[10*i +: 10];
-      end else if (s3_use_8 && (i < 3)) begin
-        select_p[i] = s3_wide_8_p[10*(i % 3) +: 10];
-        select_q[i] = s3_wide_8_q[10*(i % 3) +: 10];
-      end else begin
-        select_p[i] = s3_wide_6_p[10*(i % 2) +: 10];
-        select_q[i] = s3_wide_6_q[10*(i % 2) +: 10];
-      end
-    end
-    if (s3_narrow) begin
-      select_p[0] = narrow_p0;
-      select_p[1] = narrow_p1;
-      select_q[0] = narrow_q0;
-      select_q[1] = narrow_q1;
+    select_p = wide_p;
+    select_q = wide_q;
+    if (s3_kind == KIND_NARROW) begin
+      select_q[0] = clip_pixel($signed({2'd0, line_q0}) - 12'(s3_f1));
+      select_p[0] = clip_pixel($signed({2'd0, line_p0}) + 12'(s3_f2));
+      select_q[1] = clip_pixel($signed({2'd0, line_q1}) - 12'(s3_half_f1));
+      select_p[1] = clip_pixel($signed({2'd0, line_p1}) + 12'(s3_half_f1));
     end
 
-    if (s3_narrow)
-      write_p = {4'd0, !s3_hev, 1'b1};
-    else if (s3_use_14)
-      write_p = 6'b111111;
-    else if (s3_use_8)
-      write_p = 6'b000111;
-    else
-      write_p = 6'b000011;
+    case (s3_kind)
+      KIND_NARROW: write_p = {4'd0, !s3_hev, 1'b1};
+      KIND_6:      write_p = 6'b000011;
+      KIND_8:      write_p = 6'b000111;
+      default:     write_p = 6'b111111;
+    endcase
     write_p = s3_apply ? write_p : 6'd0;
-    write_q = write_p;
   end
 
   always_ff @(posedge clk) begin
@@ -372,7 +352,7 @@ module ppf_edge_filter #(
     end else if (advance) begin
       out_valid   <= s3_valid;
       out_p_write <= write_p;
-      out_q_write <= write_q;
+      out_q_write <= write_p;
     end
   end
 
@@ -383,7 +363,7 @@ module ppf_edge_filter #(
 
   always_ff @(posedge clk) begin
     if (advance && s3_apply)
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < SLOTS; i++) begin
         out_p[10*i +: 10] <= select_p[i];
         out_q[10*i +: 10] <= select_q[i];
       end
@@ -393,146 +373,253 @@ module ppf_edge_filter #(
   // Wide filters (lengths 6, 8 and 14)
   //--------------------------------------------------------------------------
 
+  // A wide filter is used only on a flat line, where every tap lies within 4
+  // of p0 (p side) or q0 (q side). Output k of a side is then
+  //   (16 x0 + m (x1 - x0) + D + 8) >> 4
+  // with x0 the side's own p0 or q0, x1 the other one, m the other side's
+  // total weight and D the weighted sum of the taps' 4-bit deltas from their
+  // x0. The 8- and 6-tap filters take the same form with doubled weights.
+  // D runs over the outputs as a sum with small steps, as in the AV1
+  // reference code, and only its carry into bit 4 reaches the final add.
   if (WIDE) begin : g_wide
 
-    // Stage 1: pair sums g[i] = x[i] + x[i+1], masks against L and flatness
-    logic [10:0] pair [13];
+    // Stage 1: deltas from p0 and q0, the other masks, flatness, kind
+    logic [10:0] diff_p [1:SLOTS];
+    logic [10:0] diff_q [1:SLOTS];
+    logic [10:0] diff_p21;
+    logic [10:0] diff_q21;
+    logic [10:0] diff_p32;
+    logic [10:0] diff_q32;
+    logic        mask_6;
+    logic        mask_8;
+    logic        flat_6;
+    logic        flat_8;
+    logic        flat_14;
+    logic        flat;
+    logic [3:0]  delta_p [1:SLOTS];
+    logic [3:0]  delta_q [1:SLOTS];
 
-    always_comb
-      for (int i = 0; i < 13; i++)
-        pair[i] = {1'b0, x[i]} + {1'b0, x[i + 1]};
+    always_comb begin
+      for (int k = 1; k <= SLOTS; k++) begin
+        diff_p[k]  = difference(p[k], p[0]);
+        diff_q[k]  = difference(q[k], q[0]);
+        delta_p[k] = diff_p[k][3:0];
+        delta_q[k] = diff_q[k][3:0];
+      end
+      diff_p21 = difference(p[2], p[1]);
+      diff_q21 = difference(q[2], q[1]);
+      diff_p32 = difference(p[3], p[2]);
+      diff_q32 = difference(q[3], q[2]);
+      mask_6   = bounded(diff_p21, limit) && bounded(diff_q21, limit);
+      mask_8   = bounded(diff_p32, limit) && bounded(diff_q32, limit);
+      flat_6   = bounded(diff_p[1], 6'd1) && bounded(diff_q[1], 6'd1)
+              && bounded(diff_p[2], 6'd1) && bounded(diff_q[2], 6'd1);
+      flat_8   = flat_6 && bounded(diff_p[3], 6'd1) && bounded(diff_q[3], 6'd1);
+      flat_14  = bounded(diff_p[4], 6'd1) && bounded(diff_q[4], 6'd1)
+              && bounded(diff_p[5], 6'd1) && bounded(diff_q[5], 6'd1)
+              && bounded(diff_p[6], 6'd1) && bounded(diff_q[6], 6'd1);
 
-    logic [10:0] s1_pair [13];
-    logic [9:0]  s1_x [14];
-    logic [9:0]  s1_p2_p1;
-    logic [9:0]  s1_q2_q1;
-    logic [9:0]  s1_p3_p2;
-    logic [9:0]  s1_q3_q2;
-    logic        s1_flat_6;
-    logic        s1_flat_8;
-    logic        s1_flat_14;
+      wide_mask = (in_length == LENGTH_4) || (mask_6 && ((in_length == LENGTH_6) || mask_8));
+      flat      = (in_length == LENGTH_6) ? flat_6 : flat_8;
+      if ((in_length == LENGTH_4) || !flat)
+        kind = KIND_NARROW;
+      else if (in_length == LENGTH_6)
+        kind = KIND_6;
+      else if ((in_length == LENGTH_14) && flat_14)
+        kind = KIND_14;
+      else
+        kind = KIND_8;
+    end
+
+    logic [3:0] s1_delta_p [1:SLOTS];
+    logic [3:0] s1_delta_q [1:SLOTS];
 
     always_ff @(posedge clk) begin
       if (advance && in_valid && in_on) begin
-        for (int i = 0; i < 13; i++)
-          s1_pair[i] <= pair[i];
-        for (int i = 0; i < 14; i++)
-          s1_x[i] <= x[i];
-        s1_p2_p1   <= distance(x[4], x[5]);
-        s1_q2_q1   <= distance(x[9], x[8]);
-        s1_p3_p2   <= distance(x[3], x[4]);
-        s1_q3_q2   <= distance(x[10], x[9]);
-        s1_flat_6  <= near(x[5], x[6]) && near(x[8], x[7]) && near(x[4], x[6]) && near(x[9], x[7]);
-        s1_flat_8  <= near(x[3], x[6]) && near(x[10], x[7]);
-        s1_flat_14 <= near(x[2], x[6]) && near(x[11], x[7]) && near(x[1], x[6]) && near(x[12], x[7])
-                   && near(x[0], x[6]) && near(x[13], x[7]);
+        s1_delta_p <= delta_p;
+        s1_delta_q <= delta_q;
       end
     end
 
-    // Stage 2: quad sums quad(i) over x[i..i+3] (clamped at both ends), and
-    // the 14-tap remainder, 8-tap and 6-tap sums with their rounding added
-    logic [11:0] quad [-2:12];
-    logic [12:0] rest [1:12];
-    logic [12:0] sum_8 [4:9];
-    logic [12:0] sum_6 [5:8];
+    // Stage 2: D of output 0 and its steps to the next outputs, each side,
+    // each written as one sum of deltas
+    logic signed [7:0] n [1:SLOTS];
+    logic signed [7:0] f [1:SLOTS];
+    logic signed [7:0] start_p;
+    logic signed [7:0] start_q;
+    logic signed [6:0] step_p [SLOTS-1];
+    logic signed [6:0] step_q [SLOTS-1];
 
     always_comb begin
-      quad[-2] = {s1_x[0], 1'b0} + {1'b0, s1_pair[0]};
-      quad[-1] = {s1_x[0], 1'b0} + {1'b0, s1_pair[1]};
-      for (int i = 0; i <= 10; i++)
-        quad[i] = {1'b0, s1_pair[i]} + {1'b0, s1_pair[i + 2]};
-      quad[11] = {1'b0, s1_pair[11]} + {s1_x[13], 1'b0};
-      quad[12] = {1'b0, s1_pair[12]} + {s1_x[13], 1'b0};
+      for (int k = 1; k <= SLOTS; k++) begin
+        n[k] = 8'($signed(s1_delta_p[k]));
+        f[k] = 8'($signed(s1_delta_q[k]));
+      end
 
-      for (int c = 1; c <= 12; c++)
-        rest[c] = {3'd0, s1_x[(c + 6 > 13) ? 13 : c + 6]} + {2'd0, s1_pair[c - 1]}
-                + {3'd0, s1_x[c + 1]} + 13'd8;
-
-      sum_8[4] = {1'b0, s1_pair[3], 1'b0} + {2'd0, s1_pair[6]} + {3'd0, s1_x[3]} + {3'd0, s1_x[5]} + 13'd4;
-      sum_8[5] = {2'd0, s1_pair[4]} + {2'd0, s1_pair[5]} + {2'd0, s1_pair[7]} + {2'd0, s1_x[3], 1'b0} + 13'd4;
-      sum_8[6] = {2'd0, s1_pair[3]} + {2'd0, s1_pair[5]} + {2'd0, s1_pair[6]} + {2'd0, s1_pair[8]} + 13'd4;
-      sum_8[7] = {2'd0, s1_pair[4]} + {2'd0, s1_pair[6]} + {2'd0, s1_pair[7]} + {2'd0, s1_pair[9]} + 13'd4;
-      sum_8[8] = {2'd0, s1_pair[5]} + {2'd0, s1_pair[7]} + {2'd0, s1_pair[8]} + {2'd0, s1_x[10], 1'b0} + 13'd4;
-      sum_8[9] = {1'b0, s1_pair[9], 1'b0} + {2'd0, s1_pair[6]} + {3'd0, s1_x[8]} + {3'd0, s1_x[10]} + 13'd4;
-
-      sum_6[5] = {1'b0, s1_pair[4], 1'b0} + {2'd0, s1_pair[6]} + {3'd0, s1_x[4]} + {3'd0, s1_x[6]} + 13'd4;
-      sum_6[6] = {2'd0, s1_pair[4]} + {2'd0, s1_pair[5]} + {2'd0, s1_pair[6]} + {2'd0, s1_pair[7]} + 13'd4;
-      sum_6[7] = {2'd0, s1_pair[5]} + {2'd0, s1_pair[6]} + {2'd0, s1_pair[7]} + {2'd0, s1_pair[8]} + 13'd4;
-      sum_6[8] = {1'b0, s1_pair[8], 1'b0} + {2'd0, s1_pair[6]} + {3'd0, s1_x[7]} + {3'd0, s1_x[9]} + 13'd4;
+      step_p[2] = 7'(n[4] + n[6] - n[1] - f[3]);
+      step_p[3] = 7'(n[5] + n[6] - n[2] - f[2]);
+      step_p[4] = 7'((n[6] <<< 1) - n[3] - f[1]);
+      step_q[2] = 7'(f[4] + f[6] - f[1] - n[3]);
+      step_q[3] = 7'(f[5] + f[6] - f[2] - n[2]);
+      step_q[4] = 7'((f[6] <<< 1) - f[3] - n[1]);
+      case (s1_kind)
+        KIND_14: begin
+          start_p   = (n[1] <<< 1) + n[2] + n[3] + n[4] + n[5] + n[6] + f[1] + f[2] + f[3] + f[4] + f[5];
+          start_q   = (f[1] <<< 1) + f[2] + f[3] + f[4] + f[5] + f[6] + n[1] + n[2] + n[3] + n[4] + n[5];
+          step_p[0] = 7'(n[2] + n[6] - f[5]);
+          step_p[1] = 7'(n[3] + n[6] - f[4]);
+          step_q[0] = 7'(f[2] + f[6] - n[5]);
+          step_q[1] = 7'(f[3] + f[6] - n[4]);
+        end
+        KIND_8: begin
+          start_p   = (n[1] + n[2] + n[3] + f[1] + f[2]) <<< 1;
+          start_q   = (f[1] + f[2] + f[3] + n[1] + n[2]) <<< 1;
+          step_p[0] = 7'((n[1] + n[3] - f[2]) <<< 1);
+          step_p[1] = 7'((n[2] + n[3] - n[1] - f[1]) <<< 1);
+          step_q[0] = 7'((f[1] + f[3] - n[2]) <<< 1);
+          step_q[1] = 7'((f[2] + f[3] - f[1] - n[1]) <<< 1);
+        end
+        default: begin
+          start_p   = ((n[1] <<< 1) + n[2] + f[1]) <<< 1;
+          start_q   = ((f[1] <<< 1) + f[2] + n[1]) <<< 1;
+          step_p[0] = 7'(((n[2] <<< 1) - f[1]) <<< 1);
+          step_p[1] = '0;
+          step_q[0] = 7'(((f[2] <<< 1) - n[1]) <<< 1);
+          step_q[1] = '0;
+        end
+      endcase
     end
 
-    logic [11:0] s2_quad [-2:12];
-    logic [9:0]  s2_x0;
-    logic [9:0]  s2_x13;
-    logic [12:0] s2_rest [1:12];
-    logic [9:0]  s2_wide_8 [4:9];
-    logic [9:0]  s2_wide_6 [5:8];
+    logic [10:0]       s2_diff_a;
+    logic signed [7:0] s2_start_p;
+    logic signed [7:0] s2_start_q;
+    logic signed [6:0] s2_step_p [SLOTS-1];
+    logic signed [6:0] s2_step_q [SLOTS-1];
 
     always_ff @(posedge clk) begin
       if (advance && s1_on) begin
-        for (int i = -2; i <= 12; i++)
-          s2_quad[i] <= quad[i];
-        for (int c = 1; c <= 12; c++)
-          s2_rest[c] <= rest[c];
-        for (int c = 4; c <= 9; c++)
-          s2_wide_8[c] <= sum_8[c][12:3];
-        for (int c = 5; c <= 8; c++)
-          s2_wide_6[c] <= sum_6[c][12:3];
-        s2_x0      <= s1_x[0];
-        s2_x13     <= s1_x[13];
-        s2_mask_6  <= (s1_p2_p1 <= {2'd0, s1_l}) && (s1_q2_q1 <= {2'd0, s1_l});
-        s2_mask_8  <= (s1_p3_p2 <= {2'd0, s1_l}) && (s1_q3_q2 <= {2'd0, s1_l});
-        s2_flat_6  <= s1_flat_6;
-        s2_flat_8  <= s1_flat_6 && s1_flat_8;
-        s2_flat_14 <= s1_flat_14;
+        s2_diff_a  <= s1_diff_a;
+        s2_start_p <= start_p;
+        s2_start_q <= start_q;
+        s2_step_p  <= step_p;
+        s2_step_q  <= step_q;
       end
     end
 
-    // Stage 3: 14-tap sums, quad(c-6) + quad(c-2) + quad(c+2) + rest(c)
-    logic [11:0] quad_all [-5:14];
-    logic [13:0] sum_14 [1:12];
+    // Stage 3: D of every output, then c = (D + low bits of the m term +
+    // rounding) >> 4, which is all that D adds above the low four bits. The
+    // p side subtracts m (p0 - q0) as its complement plus one.
+    logic [3:0]        low_1;
+    logic [3:0]        low_2;
+    logic [3:0]        low_3;
+    logic [3:0]        low_4;
+    logic [3:0]        low_5;
+    logic [3:0]        low_6;
+    logic [3:0]        low_7;
+    logic [3:0]        low [SLOTS];
+    logic signed [7:0] sum_p [SLOTS];
+    logic signed [7:0] sum_q [SLOTS];
+    logic signed [7:0] total_p [SLOTS];
+    logic signed [7:0] total_q [SLOTS];
+    logic [8:0]        multiple_3;
+    logic [7:0]        multiple_5;
+    logic [7:0]        multiple_7;
 
     always_comb begin
-      for (int i = -5; i <= -3; i++)
-        quad_all[i] = {s2_x0, 2'b00};
-      for (int i = -2; i <= 12; i++)
-        quad_all[i] = s2_quad[i];
-      for (int i = 13; i <= 14; i++)
-        quad_all[i] = {s2_x13, 2'b00};
-      for (int c = 1; c <= 12; c++)
-        sum_14[c] = {2'd0, quad_all[c - 6]} + {2'd0, quad_all[c - 2]} + {2'd0, quad_all[c + 2]}
-                  + {1'b0, s2_rest[c]};
+      low_1 = s2_diff_a[3:0];
+      low_2 = {s2_diff_a[2:0], 1'b0};
+      low_4 = {s2_diff_a[1:0], 2'b00};
+      low_3 = low_1 + low_2;
+      low_5 = low_1 + low_4;
+      low_6 = {low_3[2:0], 1'b0};
+      low_7 = {s2_diff_a[0], 3'b000} - low_1;
+      low[0] = (s2_kind == KIND_14) ? low_7 : low_6;
+      low[1] = (s2_kind == KIND_14) ? low_5 : ((s2_kind == KIND_8) ? low_4 : low_2);
+      low[2] = (s2_kind == KIND_14) ? low_4 : low_2;
+      low[3] = low_3;
+      low[4] = low_2;
+      low[5] = low_1;
+
+      sum_p[0] = s2_start_p;
+      sum_q[0] = s2_start_q;
+      for (int k = 1; k < SLOTS; k++) begin
+        sum_p[k] = sum_p[k - 1] + 8'(s2_step_p[k - 1]);
+        sum_q[k] = sum_q[k - 1] + 8'(s2_step_q[k - 1]);
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        total_p[k] = sum_p[k] + {4'd0, ~low[k]} + 8'sd9;
+        total_q[k] = sum_q[k] + {4'd0, low[k]} + 8'sd8;
+      end
+
+      multiple_3 = 9'(((12'($signed(s2_diff_a)) <<< 1) + 12'($signed(s2_diff_a))) >> 3);
+      multiple_5 = 8'(((12'($signed(s2_diff_a)) <<< 2) + 12'($signed(s2_diff_a))) >> 4);
+      multiple_7 = 8'(((12'($signed(s2_diff_a)) <<< 3) - 12'($signed(s2_diff_a))) >> 4);
     end
 
+    logic [3:0] s3_carry_p [SLOTS];
+    logic [3:0] s3_carry_q [SLOTS];
+    logic [8:0] s3_multiple_1;
+    logic [8:0] s3_multiple_3;
+    logic [7:0] s3_multiple_5;
+    logic [7:0] s3_multiple_7;
+    logic [9:0] s3_base_p;
+    logic [9:0] s3_base_q;
+
     always_ff @(posedge clk) begin
-      if (advance && s2_on)
-        for (int i = 0; i < 6; i++) begin
-          s3_wide_14_p[10*i +: 10] <= sum_14[6 - i][13:4];
-          s3_wide_14_q[10*i +: 10] <= sum_14[7 + i][13:4];
-          if (i < 3) begin
-            s3_wide_8_p[10*i +: 10] <= s2_wide_8[6 - i];
-            s3_wide_8_q[10*i +: 10] <= s2_wide_8[7 + i];
-          end
-          if (i < 2) begin
-            s3_wide_6_p[10*i +: 10] <= s2_wide_6[6 - i];
-            s3_wide_6_q[10*i +: 10] <= s2_wide_6[7 + i];
-          end
+      if (advance && s2_on) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          s3_carry_p[k] <= total_p[k][7:4];
+          s3_carry_q[k] <= total_q[k][7:4];
         end
+        s3_multiple_1 <= s2_diff_a[10:2];
+        s3_multiple_3 <= multiple_3;
+        s3_multiple_5 <= multiple_5;
+        s3_multiple_7 <= multiple_7;
+        s3_base_p     <= base_p0 - 10'd136;
+        s3_base_q     <= base_q0 - 10'd136;
+      end
+    end
+
+    // Stage 4: add x0 and the high bits of m (x1 - x0) to c. While a wide
+    // filter applies, |p0 - q0| <= 278 by the base mask, so the high bits fit
+    // in 8 bits; they are taken plus 128, c plus 8 and the bases minus 136,
+    // which saves extending the signs.
+    logic [7:0] high_1;
+    logic [7:0] high_2;
+    logic [7:0] high_3;
+    logic [7:0] high_4;
+    logic [7:0] high_6;
+    logic [7:0] high [SLOTS];
+
+    always_comb begin
+      high_1  = {s3_multiple_1[8], s3_multiple_1[8:2]};
+      high_2  = s3_multiple_1[8:1];
+      high_4  = s3_multiple_1[7:0];
+      high_3  = s3_multiple_3[8:1];
+      high_6  = s3_multiple_3[7:0];
+      high[0] = (s3_kind == KIND_14) ? s3_multiple_7 : high_6;
+      high[1] = (s3_kind == KIND_14) ? s3_multiple_5 : ((s3_kind == KIND_8) ? high_4 : high_2);
+      high[2] = (s3_kind == KIND_14) ? high_4 : high_2;
+      high[3] = high_3;
+      high[4] = high_2;
+      high[5] = high_1;
+      for (int k = 0; k < SLOTS; k++) begin
+        wide_p[k] = s3_base_p + {2'd0, high[k][7], ~high[k][6:0]} + {6'd0, !s3_carry_p[k][3], s3_carry_p[k][2:0]};
+        wide_q[k] = s3_base_q + {2'd0, !high[k][7], high[k][6:0]} + {6'd0, !s3_carry_q[k][3], s3_carry_q[k][2:0]};
+      end
     end
 
   end else begin : g_narrow
 
-    assign s2_mask_6    = 1'b1;
-    assign s2_mask_8    = 1'b1;
-    assign s2_flat_6    = 1'b0;
-    assign s2_flat_8    = 1'b0;
-    assign s2_flat_14   = 1'b0;
-    assign s3_wide_14_p = '0;
-    assign s3_wide_14_q = '0;
-    assign s3_wide_8_p  = '0;
-    assign s3_wide_8_q  = '0;
-    assign s3_wide_6_p  = '0;
-    assign s3_wide_6_q  = '0;
+    assign wide_mask = 1'b1;
+    assign kind      = KIND_NARROW;
+
+    always_comb begin
+      for (int k = 0; k < SLOTS; k++) begin
+        wide_p[k] = '0;
+        wide_q[k] = '0;
+      end
+    end
 
   end
 
