@@ -570,7 +570,8 @@ module ppf_tb;
         double_commit_test = 1'b1;
       "reset_pairing":
         reset_kind = RESET_CORE_PAIRING;
-      "tall": ;
+      "tall":
+        out_stalls = 1'b1;
       default:
         fail($sformatf("unknown run '%s'", test_name));
     endcase

@@ -251,7 +251,7 @@ def runs():
     back_to_back = [frame(256, 64, 1, 1, 1, 1, True), frame(128, 80, 0, 3, 0, 2, True),
                     frame(192, 136, 1, 7, 12, 3, True), frame(64, 16, 0, 2, 0, 0, True),
                     frame(320, 72, 1, 5, 2, 0, True)]
-    tall = [frame(64, 4096, 1, 3, 5, 1, True)]
+    tall = [frame(64, 4088, 1, 3, 5, 1, True)]
     pairing = [frame(128, 80, 1, 6, 5, 2, True), frame(128, 80, 1, 6, 5, 2, status=ABORTED),
                frame(128, 80, 1, 6, 5, 2, status=DROPPED), frame(128, 80, 1, 6, 5, 2),
                frame(128, 80, 1, 6, 5, 2)]
