@@ -431,3 +431,181 @@ of the 104-bit deringing word. Block rows beyond ``h/8`` are zero.
    * - deringing (104 bits)
      - 3:0 ``y_pri``; 5:4 ``y_sec`` code; 9:6 ``uv_pri``; 11:10 ``uv_sec``
        code; 12 ``bypass``
+
+Memories
+--------
+
+All 14 macros are ``fakeram_256x128`` (256 words of 128 bits, one port, no
+write mask) behind the wrapper ``ppf_sram_256x128``. A word holds 12 samples in
+bits 119:0, and bits 127:120 are unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - holds
+     - mapping
+   * - ``u_lb_luma_0`` to ``u_lb_luma_7``
+     - 6 luma rows a column: the 4 deringed rows above the boundary and the 2
+       deblocked rows for the deringer, 1,920 words
+     - word ``w`` of row ``r`` in macro ``w mod 8`` at address ``40r + w/8``
+   * - ``u_lb_chroma_0`` to ``u_lb_chroma_4``
+     - 2 deringed and 2 deblocked rows of each chroma plane, 1,280 words
+     - word ``w`` of row ``r`` of plane ``p`` in macro ``w mod 5`` at address
+       ``32(4p + r) + w/5``
+   * - ``u_lb_side``
+     - the last block row's record of every strip, 480 records
+     - two records a word, at address ``k/2``
+
+A macro's read data is used only in the cycle after the read and is registered
+at once. Writes are whole words, so the controller collects three strips (24
+samples, two words) before it writes, and at a row's last strip it writes the
+partial group, or a lone side record, padded. Every word is read before it is
+rewritten: the deringer's above rows are read at the same strip top as the
+boundary rows and held, and a strip's left tap columns come from the previous
+strip's read. With no input, no macro is enabled.
+
+The installed simulation model of ``fakeram_256x128`` ORs each write into the
+old word. The project's own whole-word model, ``tb/models/fakeram_256x128.v``,
+is named under the macro's entry in ``signoff/ppf.toml`` and used by every
+simulation.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - ``core_clk``
+     - 1.0 ns (10 ns in scan shift)
+     - 30 ps
+     - 8 ps
+     - everything but the APB registers
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 300 ps
+     - 8 ps
+     - ``ppf_apb_regs`` and the APB side of ``ppf_cfg_sync``
+
+Each reset pin passes a two-flop synchronizer of plain flip-flops
+(``ppf_reset_sync``) in its own domain, so that both its assertion and its
+release are synchronous. No flip-flop has an asynchronous reset, so every one
+can be a scan flip-flop, and ``test_mode`` replaces the synchronized reset by
+the pin for scan test. The reset pins are bounded to one core period with no
+hold check in the constraints.
+
+Configuration crosses as a set that software has closed with a ``COMMIT``
+write. The core fetches it with a four-phase handshake when no frame is in the
+block, and the APB side holds it stable until the handshake ends, so the set
+is qualified data and only the request and acknowledge bits pass ``ppf_sync``
+synchronizers. Frame-done and realignment events cross back one a handshake
+from a small backlog and are counted in the APB domain. The crossings are
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period between
+the two clocks, with ``set_false_path -hold``.
+
+Clock gating and power
+----------------------
+
+Every register bank sits behind a clock gate. There are two levels: six root
+gates in the top (``u_cg_vert``, ``u_cg_linebuf``, ``u_cg_horz``, ``u_cg_out``,
+``u_cg_dir``, ``u_cg_filter``), each an ``ICGx1_ASAP7_75t_L`` in
+``ppf_clock_gate``, and a gate for each register bank with an enable, inferred
+in synthesis (Yosys ``clockgate``, banks of 8 bits and more). The root enables
+are registered flip-flops in ``ppf_frame_ctrl``, set by reset, and high from
+the cycle before a frame's first beat until the frame has left. The deringer's
+two gates also need ``CDEF_EN``. The frame control, unpacker, crossing and
+output queue run on the ungated clock or their own gate, since they must see
+input between frames. Every gate's test enable is ``scan_en``.
+
+With no input the pipeline is gated and no macro is enabled, so idle power is
+the ungated clock trunk, the always-on control, the APB domain and leakage.
+With ``CDEF_EN`` at 0 the search, the filter and its store are gated and the
+horizontal pass feeds the line buffer's output path directly.
+
+Test
+----
+
+The design has full scan. Every flip-flop maps to ``DFFHQNx*`` in synthesis
+(``DFFHQx4``, which has no scan twin, is barred) and is swapped for ``SDFHx*``
+after the floorplan by ``flow/scan_swap.tcl``. The 16 chains (chain 15 the
+``apb_clk`` domain, chains 0 to 14 the ``core_clk`` domain) are stitched by
+location after global placement in a later stage. Until then ``scan_out`` is
+tied low, and ``scan_in`` is unread. Scan flip-flops invert.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 54% utilization, counted as standard cells
+(after the scan swap) and macros over the core. ``scripts/floorplan.py``
+derives it from the synthesized netlist and writes ``flow/outline.mk``, which
+is committed and frozen at RTL freeze. A 25 x 25 um square at the die's
+northeast corner holds no cells, macros or M1 to M7 routing (placement and
+routing blockages).
+
+The macros are 16.72 x 84 um with all pins on their west edge (M4). They stand
+unrotated (R0 or MY) in seven columns of two (168 um), flush with the south core
+edge in the middle of the die. The first column's pins face the west logic
+band, and each later pair faces a 12 um channel shared with the next column
+(``R0 MY R0 MY R0 MY R0``). ``u_lb_side`` sits first, nearest the unpacker.
+The field is placed with 42% of the spare width to the west and 58% to the
+east, because the deringer, the largest unit, sits east of it. Soft placement
+blockages keep other logic out of the channel mouths.
+
+Pins: decoder streams on the west edge, the scaler output on the east edge
+below the keep-out, APB and scan on the south edge, and the clock pins in the
+middle of the south edge beside the resets.
+
+Signals use M2 to M7. The power grid has the M1 and M2 rails, straps on M5
+(0.12 um at 5.4 um) and M6 (0.288 um at 5.4 um) over the macros too, which
+connect on M4, M7 straps (0.544 um at 10.8 um), and an M8 and M9 mesh of both
+rails (1.6 um) under each row and column of the 50 um bump grid, which starts
+25 um in from the die's corner.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - period, ``core_clk``
+     - 1,000 ps
+   * - setup uncertainty
+     - 30 ps core, 300 ps APB
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the macros (typical view
+       only)
+   * - corners
+     - SS, 0.63 V, 100 C for setup and hold; FF for hold
+   * - macro clock to output
+     - 218 ps (240 ps derated), setup 50 ps, hold 50 ps
+   * - decoder stream ports
+     - 450 ps outside, inputs and outputs
+   * - scaler ports
+     - 400 ps outside
+   * - APB ports
+     - 4.5 ns outside at 10 ns
+   * - every port in scan shift
+     - 4.0 ns outside at 10 ns
+   * - trial netlist bar
+     - placed worst slack at the slow corner no worse than -50 ps
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), and the flow sources the constraints again after the
+clock tree is built.
+
+Size
+----
+
+The plan's table estimated about 59,500 cells at four lanes. The first
+syntheses gave far more, mostly because of flip-flop storage read through wide
+multiplexers and delay-line stores that needed an inverter a stage with the
+kit's inverting flip-flops. The counts per unit of each run are in ``runs/``.
+This version supports four lanes only (``LANES = 4``); two lanes would need a
+gearbox at each port and are not built.
