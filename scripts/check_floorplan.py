@@ -136,9 +136,12 @@ def read_def(path):
             for x, y in coordinates:
                 x = previous[0] if x == "*" else int(x) / units
                 y = previous[1] if y == "*" else int(y) / units
+                # Special wiring ends flush with its end points, so a segment widens only across its direction
                 if previous:
-                    wires.append((layer, [min(previous[0], x) - half, min(previous[1], y) - half,
-                                          max(previous[0], x) + half, max(previous[1], y) + half]))
+                    across_x = half if previous[0] == x else 0.0
+                    across_y = half if previous[1] == y else 0.0
+                    wires.append((layer, [min(previous[0], x) - across_x, min(previous[1], y) - across_y,
+                                          max(previous[0], x) + across_x, max(previous[1], y) + across_y]))
                 previous = (x, y)
     design["wires"] = wires
     return design

@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup slack at the slow
+corner (SS, 0.63 V, 100 C) with OCV and uncertainty, from the flow's placement
+report with placement parasitics; hold, global-route overflow and DRC count
+come only after the clock tree and routing, which no run has reached yet.
+Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - synthesized cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `r01 <r01-first-synthesis.rst>`_
+     - working tree before ``d7a30ab``
+     - synthesis
+     - 199,954
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,662
+   * - `r02 <r02-trial-placement.rst>`_
+     - as r01
+     - detailed placement
+     - 199,954
+     - -1.9
+     - -4.4
+     - not run
+     - not run
+     - not run
+     - 32,662 before repair
+   * - `r03 <r03-placement-ab0bf97.rst>`_
+     - ``ab0bf97``
+     - detailed placement
+     - 178,330
+     - +15.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - see record
+   * - `r04 <r04-function-signoff.rst>`_
+     - ``ab0bf97`` to ``12c0bcb``
+     - sign-off function group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r05 <r05-placement-ac8b434.rst>`_
+     - ``ac8b434``
+     - detailed placement
+     - 134,096
+     - -11.1
+     - -36.8
+     - not run
+     - not run
+     - not run
+     - 25,202 before repair
