@@ -67,3 +67,20 @@ cell placed in the keep-out.
 
 Run times: synthesis 9 minutes, floorplan 2, global placement 21, resize and
 repair 3, detailed placement with the checks 7.
+
+``signoff run signoff/ppf.toml --early`` on this database:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 34 s
+   PASS  exceptions   3 of 3 items passed, 312 s
+   PASS  constrained  19 of 19 items passed, 313 s
+   PASS  sdc          21 of 21 items passed, 313 s
+         note: the design's flow.sdc names constraints/ppf_flow.sdc, which the main [[mode]] does not list
+   figures: timed_endpoints=1.809e+05 exceptions=16 excepted_endpoints=276 max_delays_ns=1
+   SIGNOFF PARTIAL
+
+The note is expected: the flow's SDC leaves ``scan_en`` and ``test_mode`` free
+so that shift paths get hold repair, and sign-off times each mode with its own
+SDC.
