@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: model tests, sign-off's function group, the flow through placement and the floorplan check
+# CI checks: model tests, sign-off's function group, the flow through placement and the floorplan and scan check
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,14 +26,17 @@ step() {
 # Reference model
 step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# Lock, design rules, bench and mutants on the RTL
-step function signoff run signoff/ppf.toml --only lock,design,bench,mutants
+# Lock, design rules, bench, coverage and mutants on the RTL
+step function signoff run signoff/ppf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Flow through global placement, then the early sign-off and the floorplan check on its database
-step flow make place-gp
-step early make early-gp
-step floorplan make check-floorplan-gp
+# Flow through detailed placement with the scan chains, then the early sign-off and the floorplan check
+step flow make place
+step early make early
+step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
+step scan-rules-selftest make check-floorplan-scan-selftest
+step sources-selftest make check-sources-selftest
+step vt-mix-selftest make vt-mix-selftest
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -26,10 +26,15 @@ export SKIP_REPORT_METRICS    = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_constraints.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_place_db.tcl
 
 # Clock tree and repair
+# The tree is built from BUFx12f at the root and BUFx4 to BUFx12f below, with levels balanced across the clock gates.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_setup.tcl
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+	-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
@@ -38,3 +43,5 @@ export TNS_END_PERCENT        = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_setup.tcl

@@ -26,15 +26,28 @@ CONSTRAINTS_INPUTS = constraints/ppf_flow.sdc
 FLOORPLAN_INPUTS   = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/check_floorplan_db.tcl
 PLACE_GP_INPUTS    = flow/check_constraints.tcl
-PLACE_INPUTS       = flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
+PLACE_INPUTS       = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
+CTS_INPUTS         = flow/cts_setup.tcl flow/post_cts.tcl
+GRT_INPUTS         = flow/fastroute.tcl
+ROUTE_INPUTS       = flow/fastroute.tcl
+FINAL_INPUTS       = flow/final_setup.tcl
+CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB      := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB   := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth outline floorplan place-gp place place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
+.PHONY: synth outline floorplan place-gp place cts grt route final place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
 	FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place-gp: $(PLACED_GP_ODB)
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_GDS)
 
 # Stamp inputs by content
 # A stamp is rewritten only when the hash of its inputs changes, so a touched but unchanged file reruns nothing.
@@ -74,6 +87,25 @@ $(PLACED_GP_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place-gp.sha
 $(PLACED_ODB): $(PLACED_GP_ODB) $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Build the clock tree and repair
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Route globally, repair and fix antennas
+$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+# Route in detail and fill
+$(ROUTED_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, report and write the GDS
+$(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
 # Draw the placed layout
 place-image: $(PLACED_ODB)
 	echo "read_db $(PLACED_ODB)" > $(FLOW_BUILD)/write_place_def.tcl
@@ -84,7 +116,8 @@ place-image: $(PLACED_ODB)
 
 # Check the placed database against the floorplan
 check-floorplan-gp: $(PLACED_GP_ODB)
-	python3 scripts/check_floorplan.py --odb $(PLACED_GP_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
+	python3 scripts/check_floorplan.py --odb $(PLACED_GP_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk \
+		--unstitched
 
 check-floorplan: $(PLACED_ODB)
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
@@ -98,3 +131,50 @@ check-floorplan-selftest:
 	if ! grep -q "^FAIL: no cell or macro in the" $(FLOW_BUILD)/check_floorplan_selftest.log; then \
 		echo "check-floorplan-selftest: the check failed, but not on the keep-out"; exit 1; fi; \
 	echo "check-floorplan-selftest: the check failed on the keep-out, as expected"
+
+# Show that the scan rules fail on broken chains and pass on sound ones
+.PHONY: check-floorplan-scan-selftest check-sources-selftest vt-mix-selftest
+CHECKS_BUILD ?= $(abspath build/checks)
+SCAN_RULES   := ^(PASS|FAIL): (16 scan chains|scan chains 0 to 14|every SDFH flop|no scan chain)
+
+check-floorplan-scan-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 tests/cases/scan_chain_faults.py --clean --output $(CHECKS_BUILD)/scan_chains_clean.def
+	@python3 scripts/check_floorplan.py --def $(CHECKS_BUILD)/scan_chains_clean.def --config flow/config.mk \
+		> $(CHECKS_BUILD)/check_scan_clean.log; \
+	python3 scripts/check_floorplan.py --def tests/cases/scan_chain_faults.def --config flow/config.mk \
+		> $(CHECKS_BUILD)/check_scan_selftest.log; status=$$?; cat $(CHECKS_BUILD)/check_scan_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-scan-selftest: the check passed broken chains"; exit 1; fi; \
+	if [ $$(grep -cE '$(SCAN_RULES)' $(CHECKS_BUILD)/check_scan_selftest.log) -ne 5 ] \
+		|| grep -E '$(SCAN_RULES)' $(CHECKS_BUILD)/check_scan_selftest.log | grep -q '^PASS'; then \
+		echo "check-floorplan-scan-selftest: a scan rule passed the broken chains or did not run"; exit 1; fi; \
+	for fault in "chain 5 breaks after" "B of scan_out_gate_6 is not scan_en" "chain 15 holds u_core_15/stray" \
+		"(1 to 14, apb chain 3)" "2 in none" "chain 3 ends on u_sync_b/meta[1]"; do \
+		if ! grep -qF "$$fault" $(CHECKS_BUILD)/check_scan_selftest.log; then \
+			echo "check-floorplan-scan-selftest: no report of the planted fault: $$fault"; exit 1; fi; done; \
+	if [ $$(grep -E '$(SCAN_RULES)' $(CHECKS_BUILD)/check_scan_clean.log | grep -c '^PASS') -ne 5 ]; then \
+		grep -E '$(SCAN_RULES)' $(CHECKS_BUILD)/check_scan_clean.log; \
+		echo "check-floorplan-scan-selftest: a scan rule failed sound chains"; exit 1; fi; \
+	echo "check-floorplan-scan-selftest: every scan rule failed on the broken chains and passed on sound ones"
+
+# Show that the feed point check fails on a VDD point on a VSS strap
+# It reads the grid of the globally placed database, so run it after place-gp.
+check-sources-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/check_sources.py --sources tests/cases/sources_wrong_point.toml --odb $(PLACED_GP_ODB) \
+		> $(CHECKS_BUILD)/check_sources_selftest.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/check_sources_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check-sources-selftest: the check passed a point off its rail"; exit 1; fi; \
+	if ! grep -qx "FAIL: VDD points off its own straps: M9 (22.800, 25.000) is on VSS" $(CHECKS_BUILD)/check_sources_selftest.log \
+		|| ! grep -q "^PASS: VSS 2 points" $(CHECKS_BUILD)/check_sources_selftest.log; then \
+		echo "check-sources-selftest: the check failed, but not on exactly the wrong point"; exit 1; fi; \
+	echo "check-sources-selftest: the check failed on the wrong point, as expected"
+
+# Show that the Vt mix check fails over the limit
+vt-mix-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/vt_mix.py tests/cases/vt_mix_over.v > $(CHECKS_BUILD)/vt_mix_selftest.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/vt_mix_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "vt-mix-selftest: the check passed 30% SLVT"; exit 1; fi; \
+	if ! grep -q "^FAIL: SLVT is 3 of 10 standard cells" $(CHECKS_BUILD)/vt_mix_selftest.log; then \
+		echo "vt-mix-selftest: the check failed, but not on the share"; exit 1; fi; \
+	echo "vt-mix-selftest: the check failed on the share, as expected"

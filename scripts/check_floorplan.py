@@ -30,6 +30,16 @@ CLOCKS = ["core_clk", "apb_clk"]
 CLOCK_SPREAD = 0.05
 FLAT_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/fakeram_256x128.lef"]
+SCAN_CHAINS = 16
+SCAN_CORE_CHAINS = 15
+SCAN_SPREAD = 10
+SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_GATE = re.compile(r"^AND2x")
+BUFFER = re.compile(r"^(BUF|HB)")
+CLOCK_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+# Synthesis appends the flop type to a register's name, as in meta$_DFF_P_
+SYNCHRONIZER_FIRST = re.compile(r"(^|/)meta(\[\d+\])?(\$.*)?$")
 
 
 class Check:
@@ -45,17 +55,24 @@ class Check:
 def read_sizes(platform):
     sizes = {}
     blocks = set()
+    directions = {}
     for name in LEFS:
         macro = None
+        pin = None
         for line in open(os.path.join(platform, name)):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
+                directions[macro] = {}
             elif macro and words[:1] == ["SIZE"]:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[:2] == ["CLASS", "BLOCK"]:
                 blocks.add(macro)
-    return sizes, blocks
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                directions[macro][pin] = words[1]
+    return sizes, blocks, directions
 
 
 def write_def(odb, path):
@@ -100,10 +117,14 @@ def read_def(path):
     design["components"] = components
 
     pins = []
+    design["port_directions"] = {}
     for statement in section(text, "PINS").split(";"):
         name = re.search(r"-\s+(\S+)", statement)
         if not name:
             continue
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
+        if direction:
+            design["port_directions"][name.group(1).replace("\\", "")] = direction.group(1)
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         layer = re.search(r"LAYER\s+(\S+)", statement)
         if "USE POWER" in statement or "USE GROUND" in statement:
@@ -144,6 +165,18 @@ def read_def(path):
                                           max(previous[0], x) + across_x, max(previous[1], y) + across_y]))
                 previous = (x, y)
     design["wires"] = wires
+
+    # Signal nets as lists of (instance, pin), with "PIN" for a port
+    design["nets"] = None
+    if re.search(r"^NETS \d+ ;", text, re.M):
+        nets = {}
+        for statement in section(text, "NETS").split(";"):
+            head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            name = re.search(r"-\s+(\S+)", head)
+            if name:
+                nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                                                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        design["nets"] = nets
     return design
 
 
@@ -179,6 +212,8 @@ def main():
     source.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan database or DEF for the utilization; default: the placed one")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--unstitched", action="store_true",
+                        help="the chains are not stitched yet (global placement): check that every SI is on its own QN")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
     check = Check()
@@ -199,7 +234,7 @@ def main():
 
         design = load(args.odb or args.def_file)
         floorplan = load(args.floorplan) if args.floorplan else design
-    sizes, blocks = read_sizes(args.platform)
+    sizes, blocks, directions = read_sizes(args.platform)
     unknown = sorted({component[1] for component in design["components"] + floorplan["components"]} - set(sizes))
     if unknown:
         sys.exit(f"check_floorplan: no LEF size for {', '.join(unknown)}")
@@ -272,6 +307,12 @@ def main():
                  f"{len(design['pins'])} pins on their edges (streams west, scaler east below the keep-out, "
                  "APB, scan, resets and clocks south, clocks in the middle)" + (f": {'; '.join(misplaced[:5])}" if misplaced else ""))
 
+    # Scan chains
+    if args.unstitched:
+        check_unstitched(design, directions, check)
+    else:
+        check_scan(design, directions, check)
+
     # Macro field
     macros = [component for component in design["components"] if component[1] in blocks]
     orientation = [component[0] for component in macros if component[5] not in ("N", "FN")]
@@ -320,6 +361,181 @@ def main():
     top = settings.get("MAX_ROUTING_LAYER")
     check.result(top == TOP_LAYER, f"MAX_ROUTING_LAYER is {top}, target {TOP_LAYER}")
     return finish(check)
+
+
+class Netlist:
+    def __init__(self, design, directions):
+        self.masters = {component[0]: component[1] for component in design["components"]}
+        self.ports = design["port_directions"]
+        self.nets = design["nets"]
+        self.net_of = {}
+        for net, connections in self.nets.items():
+            for connection in connections:
+                self.net_of[connection] = net
+        self.directions = directions
+
+    def driver(self, net):
+        drivers = []
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                if self.ports.get(pin) == "INPUT":
+                    drivers.append(("PIN", pin))
+            elif self.directions.get(self.masters.get(inst), {}).get(pin) == "OUTPUT":
+                drivers.append((inst, pin))
+        return drivers[0] if len(drivers) == 1 else None
+
+    # Follow a net back through single-input cells (pin A) whose masters match through
+    def source(self, net, through):
+        passed = []
+        for _ in range(256):
+            driver = self.driver(net) if net else None
+            if driver is None or driver[0] == "PIN" or not through.match(self.masters[driver[0]]):
+                return driver, passed
+            passed.append(driver[0])
+            net = self.net_of.get((driver[0], "A"))
+        return None, passed
+
+
+# Find the clock port behind a net, through buffers, inverters and clock gates
+def clock_domain(netlist, net, domains):
+    start = net
+    seen = []
+    while net and net not in domains and len(seen) < 256:
+        seen.append(net)
+        driver = netlist.driver(net)
+        if driver is None:
+            net = None
+        elif driver[0] == "PIN":
+            domains[net] = driver[1]
+        elif CLOCK_GATE.match(netlist.masters[driver[0]]):
+            net = netlist.net_of.get((driver[0], "CLK"))
+        elif CLOCK_CELL.match(netlist.masters[driver[0]]):
+            net = netlist.net_of.get((driver[0], "A"))
+        else:
+            net = None
+    domain = domains.get(net) if net else None
+    for name in seen:
+        domains[name] = domain
+    return domains.get(start)
+
+
+def check_scan(design, directions, check):
+    rules = [f"{SCAN_CHAINS} scan chains from scan_in through SDFH flops, each SI from the previous QN, to scan_out_gate_N with scan_en and scan_out",
+             f"scan chains 0 to {SCAN_CORE_CHAINS - 1} clocked from core_clk and chain {SCAN_CORE_CHAINS} from apb_clk",
+             f"scan chains 0 to {SCAN_CORE_CHAINS - 1} within {SCAN_SPREAD} flops of each other",
+             "every SDFH flop in exactly one scan chain",
+             "no scan chain ends on a synchronizer's first stage"]
+    if design["nets"] is None:
+        for rule in rules:
+            check.result(False, f"{rule}: the layout has no NETS section")
+        return
+    netlist = Netlist(design, directions)
+    flops = sorted(name for name, master in netlist.masters.items() if SCAN_FLOP.match(master))
+
+    # Link each flop to the driver of its SI
+    followers = {}
+    buffered = 0
+    faults = []
+    for flop in flops:
+        driver, passed = netlist.source(netlist.net_of.get((flop, "SI")), BUFFER)
+        buffered += bool(passed)
+        if driver is None:
+            faults.append(f"SI of {flop} has no single driver")
+        elif driver[0] != "PIN" and not (SCAN_FLOP.match(netlist.masters[driver[0]]) and driver[1] == "QN"):
+            faults.append(f"SI of {flop} comes from {driver[0]} {driver[1]}")
+        else:
+            followers.setdefault(driver, []).append(flop)
+
+    # Walk each chain from scan_in to its gate
+    chains = []
+    for index in range(SCAN_CHAINS):
+        gate = f"scan_out_gate_{index}"
+        chain = []
+        if f"scan_in[{index}]" not in netlist.ports or f"scan_out[{index}]" not in netlist.ports:
+            faults.append(f"no port scan_in[{index}] or scan_out[{index}]")
+            chains.append(chain)
+            continue
+        if not SCAN_GATE.match(netlist.masters.get(gate, "")):
+            faults.append(f"chain {index} has no AND2 {gate}")
+            end = None
+        else:
+            end, _ = netlist.source(netlist.net_of.get((gate, "A")), BUFFER)
+            enable, _ = netlist.source(netlist.net_of.get((gate, "B")), BUFFER)
+            output, _ = netlist.source(netlist.net_of.get(("PIN", f"scan_out[{index}]")), BUFFER)
+            if enable != ("PIN", "scan_en"):
+                faults.append(f"B of {gate} is not scan_en")
+            if output != (gate, "Y"):
+                faults.append(f"scan_out[{index}] is not driven by {gate}")
+        link = ("PIN", f"scan_in[{index}]")
+        while True:
+            following = followers.get(link, [])
+            if link == end:
+                if following:
+                    faults.append(f"chain {index} goes on past its gate to {following[0]}")
+                break
+            if len(following) != 1:
+                where = f"after {chain[-1]}" if chain else f"at scan_in[{index}]"
+                faults.append(f"chain {index} {'forks' if following else 'breaks'} {where}")
+                break
+            if following[0] in chain:
+                faults.append(f"chain {index} loops at {following[0]}")
+                break
+            chain.append(following[0])
+            link = (following[0], "QN")
+        chains.append(chain)
+    lengths = [len(chain) for chain in chains]
+    check.result(not faults, f"{rules[0]} ({sum(lengths)} flops, {buffered} fed through buffers)"
+                 + (f": {'; '.join(faults[:5])}" + (f"; and {len(faults) - 5} more" if len(faults) > 5 else "") if faults else ""))
+
+    # Clock domains
+    domains = {}
+    wrong = []
+    for index, chain in enumerate(chains):
+        expected = "core_clk" if index < SCAN_CORE_CHAINS else "apb_clk"
+        found = {}
+        for flop in chain:
+            domain = clock_domain(netlist, netlist.net_of.get((flop, "CLK")), domains) or "no clock port"
+            found.setdefault(domain, flop)
+        for domain, flop in found.items():
+            if domain != expected:
+                wrong.append(f"chain {index} holds {flop} on {domain}")
+    check.result(not wrong and any(chains), rules[1] + (f": {'; '.join(wrong[:5])}" if wrong else ""))
+
+    # Balance
+    core = lengths[:SCAN_CORE_CHAINS]
+    spread = max(core) - min(core)
+    check.result(spread <= SCAN_SPREAD and min(core) > 0,
+                 f"{rules[2]} ({min(core)} to {max(core)}, apb chain {lengths[SCAN_CORE_CHAINS]})")
+
+    # Membership
+    seen = {}
+    for chain in chains:
+        for flop in chain:
+            seen[flop] = seen.get(flop, 0) + 1
+    missing = [flop for flop in flops if flop not in seen]
+    repeated = [flop for flop, count in seen.items() if count > 1]
+    check.result(flops and not missing and not repeated, f"{rules[3]} ({len(flops)} flops"
+                 + (f", {len(missing)} in none, first {missing[0]}" if missing else "")
+                 + (f", {len(repeated)} in several, first {repeated[0]}" if repeated else "") + ")")
+
+    # Chain ends
+    ends = [f"chain {index} ends on {chain[-1]}" for index, chain in enumerate(chains)
+            if chain and SYNCHRONIZER_FIRST.search(chain[-1])]
+    check.result(not ends and all(chains), rules[4] + (f": {'; '.join(ends)}" if ends else ""))
+
+
+def check_unstitched(design, directions, check):
+    rule = "scan chains not stitched yet: every SDFH flop's SI on its own QN and no scan_out_gate_N"
+    if design["nets"] is None:
+        check.result(False, f"{rule}: the layout has no NETS section")
+        return
+    netlist = Netlist(design, directions)
+    flops = [name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)]
+    linked = [flop for flop in flops if netlist.source(netlist.net_of.get((flop, "SI")), BUFFER)[0] != (flop, "QN")]
+    gates = [name for name in netlist.masters if name.startswith("scan_out_gate_")]
+    check.result(flops and not linked and not gates, f"{rule} ({len(flops)} flops"
+                 + (f", {len(linked)} linked elsewhere, first {linked[0]}" if linked else "")
+                 + (f", {len(gates)} gates" if gates else "") + ")")
 
 
 def finish(check):

@@ -1,5 +1,5 @@
 # Speedwell-PPF sign-off configuration
-include = "signoff/ppf.limits.toml"
+include = ["signoff/ppf.limits.toml", "signoff/ppf.power.toml"]
 design = "design.json"
 patience = 4
 
