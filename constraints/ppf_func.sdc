@@ -31,21 +31,26 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
+# Reference pins
+# Each search for the clock pin nearest the mean arrival times the whole block, so it is done once a clock.
+set core_reference [at_mean_arrival core_clk]
+set apb_reference [at_mean_arrival apb_clk]
+
 # core_clk: decoder streams
 set decoder_inputs [get_ports {pix_in_* side_in_*} -filter "direction == input"]
 set decoder_outputs [get_ports {pix_in_ready side_in_ready}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 450 $decoder_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $decoder_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $decoder_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $decoder_outputs
+set_input_delay {*}$core_reference -max 450 $decoder_inputs
+set_input_delay {*}$core_reference -min 0 $decoder_inputs
+set_output_delay {*}$core_reference -max 450 $decoder_outputs
+set_output_delay {*}$core_reference -min 0 $decoder_outputs
 
 # core_clk: scaler output
 set scaler_inputs [get_ports pix_out_ready]
 set scaler_outputs [get_ports {pix_out_data* pix_out_valid pix_out_sof}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 $scaler_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scaler_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 400 $scaler_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scaler_outputs
+set_input_delay {*}$core_reference -max 400 $scaler_inputs
+set_input_delay {*}$core_reference -min 0 $scaler_inputs
+set_output_delay {*}$core_reference -max 400 $scaler_outputs
+set_output_delay {*}$core_reference -min 0 $scaler_outputs
 
 # core_clk: scan chains 0 to 14
 # scan_en holds these paths off, so the delays only give the ports a clock. They match the flow's, 40% of the period.
@@ -55,37 +60,37 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 $core_scan_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 400 $core_scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_outputs
+set_input_delay {*}$core_reference -max 400 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 400 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 
 # core_clk: reset
 # core_rst_n is asynchronous to core_clk and enters a two-flop synchronizer. The zero input delay only ties the port
 # to its domain. Bound it to one core period so that the synchronizer keeps its resolution time, and drop hold, which
 # has no meaning on an asynchronous input.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # apb_clk: APB3
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
-set_input_delay {*}[at_mean_arrival apb_clk] -max 4500 $apb_inputs
-set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
-set_output_delay {*}[at_mean_arrival apb_clk] -max 4500 $apb_outputs
-set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+set_input_delay {*}$apb_reference -max 4500 $apb_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_inputs
+set_output_delay {*}$apb_reference -max 4500 $apb_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # apb_clk: scan chain 15
-set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_in[15]}]
-set_input_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_out[15]}]
-set_output_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$apb_reference -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_reference -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]
 
 # apb_clk: reset
 # apb_rst_n is asynchronous to apb_clk and enters a two-flop synchronizer. The bound is one period of the faster
 # clock, as for every crossing, and hold is dropped for the same reason as on core_rst_n.
-set_input_delay {*}[at_mean_arrival apb_clk] 0 [get_ports apb_rst_n]
+set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 

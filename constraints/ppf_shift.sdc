@@ -31,6 +31,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
+# Reference pins
+# Each search for the clock pin nearest the mean arrival times the whole block, so it is done once a clock.
+set core_reference [at_mean_arrival core_clk]
+set apb_reference [at_mean_arrival apb_clk]
+
 # core_clk: every port but the clocks and the APB domain
 # Chains 0 to 14 shift in core_clk. The resets are plain data here, because test_mode bypasses their synchronizers.
 set core_inputs [get_ports {pix_in_* side_in_* pix_out_ready core_rst_n scan_en test_mode} -filter "direction == input"]
@@ -39,18 +44,18 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}[at_mean_arrival core_clk] -max 4000 $core_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 4000 $core_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+set_input_delay {*}$core_reference -max 4000 $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+set_output_delay {*}$core_reference -max 4000 $core_outputs
+set_output_delay {*}$core_reference -min 0 $core_outputs
 
 # apb_clk: APB3, its reset and chain 15
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_rst_n scan_in[15]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq scan_out[15]}]
-set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_inputs
-set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
-set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_outputs
-set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+set_input_delay {*}$apb_reference -max 4000 $apb_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_inputs
+set_output_delay {*}$apb_reference -max 4000 $apb_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # Crossings between apb_clk and core_clk
 # Every path between the clocks passes ppf_cfg_sync, where configuration and status cross by toggle handshake through

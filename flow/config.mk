@@ -41,6 +41,8 @@ export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
 
 # Routing
+# Repair after global routing is skipped in this pass, since it would also start the hold repair left open above.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl

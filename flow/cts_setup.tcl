@@ -58,6 +58,20 @@ foreach cell $root_cells {
 }
 utl::info FLW 951 "Moved [llength $root_cells] root gate cells to x [ord::dbu_to_microns $column_x] um"
 
+# Disconnect the enable flops' clock pins
+# A root gate is clocked near the root, while the balanced tree clocks registers some 600 ps later, which would
+# leave its enable path less than half a cycle. Each enable flop is clocked from its gate's own clock net instead.
+set ::ppf_enable_flops {}
+foreach cell $root_cells {
+  if { ![string match SDFH* [[$cell getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$cell findITerm CLK]
+  lappend ::ppf_enable_flops [$cell getName]
+  $clock_pin disconnect
+}
+utl::info FLW 957 "Disconnected [llength $::ppf_enable_flops] root gate enable flops"
+
 # Disconnect the macros' clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers. They are
 # joined to the nearest leaf of the register tree after it is built.

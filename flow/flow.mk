@@ -37,7 +37,7 @@ ROUTED_ODB   := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth outline floorplan place-gp place cts grt route final place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
+.PHONY: synth outline floorplan place-gp place cts grt route final clock-report place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
 	FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -105,6 +105,20 @@ $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
+
+# Measure the clock tree at each corner
+# Each corner runs in its own session, so that no arrival mixes corners.
+CLOCK_STAGE ?= 4_cts
+CLOCK_SPEF  ?=
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/reports/asap7/ppf/base
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner \
+			CORNERS=$$corner PPF_CLOCK_STAGE=$(CLOCK_STAGE) PPF_CLOCK_SPEF=$(CLOCK_SPEF) \
+			> $(FLOW_BUILD)/reports/asap7/ppf/base/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || exit 1; \
+		grep -A20 "^Clock arrivals" $(FLOW_BUILD)/reports/asap7/ppf/base/clock_$(CLOCK_STAGE)_$$corner.log \
+			| grep -v "^\[" || exit 1; \
+	done
 
 # Draw the placed layout
 place-image: $(PLACED_ODB)

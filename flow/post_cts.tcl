@@ -17,7 +17,11 @@ proc tree_leaves { net } {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if { [regexp {^(BUF|CLKBUF)} $master] } {
-        lappend pending [[$inst findITerm Y] getNet]
+        # Dummy loads that balance the tree drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
       } elseif { [string match SDFH* $master] } {
         set has_register 1
       }
@@ -53,6 +57,33 @@ foreach entry $::ppf_macro_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Clock each enable flop with its gate
+foreach flop_name $::ppf_enable_flops {
+  set flop [$block findInst $flop_name]
+  set gate NULL
+  set net [[$flop findITerm QN] getNet]
+  while { $gate == "NULL" } {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [string match ICG* $master] && [[$iterm getMTerm] getName] == "ENA" } {
+        set gate [$iterm getInst]
+      } elseif { [regexp {^(INV|BUF)} $master] && [[$iterm getMTerm] getName] == "A" } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { $gate == "NULL" } {
+      if { $next == "NULL" } {
+        utl::error FLW 955 "Enable flop $flop_name drives no clock gate"
+      }
+      set net $next
+    }
+  }
+  set gate_clock [[$gate findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $gate_clock
+  utl::info FLW 956 "Clocked $flop_name from [$gate_clock getName], the clock of [$gate getName]"
+}
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -61,9 +92,20 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
-# Repair and legalize
-repair_timing_helper
+# Save the tree before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+# Repair setup and legalize
+# Hold is not repaired here. With the tree's 750 to 850 ps of insertion and 5% OCV, some 20,000 endpoints miss hold
+# at the fast corner, three quarters of them scan links, and repair stalled after 15,800 buffers. Hold is left to a
+# later stage on the routed database.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
