@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ppf.toml
 
-.PHONY: all cases model-test bench ci signoff early early-gp clean
+.PHONY: all cases model-test bench ci signoff signoff-run own-checks vt-mix sources early early-gp clean
 
 all: place
 
@@ -23,6 +23,9 @@ bench:
 # Physical flow: synth, floorplan, place and later stages
 include flow/flow.mk
 
+# Netlist simulations and power
+include tb/sim.mk
+
 # Early sign-off on the placed databases
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -31,8 +34,24 @@ early-gp: place-gp
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_GP_ODB) --out build/signoff/early-gp
 
 # Whole sign-off from a clean checkout
-signoff: place
+# Builds through the GDS, runs every sign-off check, then the project's own scripts on the final database and
+# netlist. Every step runs even when an earlier one fails, and the target fails if any did. It runs outside CI.
+signoff:
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run: final
 	$(SIGNOFF) run $(CONFIG)
+
+own-checks: final
+	$(MAKE) -k clock-report CLOCK_STAGE=6_final CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef check-floorplan-final \
+		scan-shift four-state power vt-mix sources
+
+# Vt mix and supply feed points on the final database
+vt-mix: final
+	$(PYTHON) scripts/vt_mix.py $(FLOW_RESULTS)/6_final.v
+
+sources: final
+	$(PYTHON) scripts/check_sources.py --odb $(FINAL_ODB)
 
 ci:
 	bash .ci/checks.sh

@@ -566,6 +566,29 @@ connect on M4, M7 straps (0.544 um at 10.8 um), and an M8 and M9 mesh of both
 rails (1.6 um) under each row and column of the 50 um bump grid, which starts
 25 um in from the die's corner.
 
+RTL freeze
+----------
+
+The RTL is frozen as committed in ``bd18e66``, whose synthesis in run r05 gives
+134,096 cells, and with it the outline in ``flow/outline.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 358.452 x 238.950 um, 85,652 um2
+   * - core
+     - 354.132 x 234.630 um (2.16 um margin), 83,090 um2
+   * - utilization at freeze
+     - 54.0% (standard cells after the scan swap and macros over the core)
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit gives that reason. A change of the netlist by more
+than about 5% of cell area would move utilization outside the floorplan check's
+tolerance, and the outline is then derived again with ``make outline``.
+
 Timing budget
 -------------
 

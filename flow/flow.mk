@@ -7,6 +7,8 @@ FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/ppf/base
 PLACED_GP_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
 FLOW_CORES   ?= 8
+# Detailed routing is the longest stage, so it gets more threads. Both counts are fixed, since results depend on them.
+FLOW_ROUTE_CORES ?= 10
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. Clock gates are freed, and
 # DFFHQx4 stays barred because it has no scan twin.
@@ -37,7 +39,7 @@ ROUTED_ODB   := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth outline floorplan place-gp place cts grt route final clock-report place-image check-floorplan-gp check-floorplan check-floorplan-selftest \
+.PHONY: synth outline floorplan place-gp place cts grt route final clock-report place-image check-floorplan-gp check-floorplan check-floorplan-final check-floorplan-selftest \
 	FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -97,7 +99,7 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
 
 # Route in detail and fill
 $(ROUTED_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, report and write the GDS
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha
@@ -120,9 +122,10 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
 			| grep -v "^\[" || exit 1; \
 	done
 
-# Draw the placed layout
-place-image: $(PLACED_ODB)
-	echo "read_db $(PLACED_ODB)" > $(FLOW_BUILD)/write_place_def.tcl
+# Draw the layout of the placed database, or of a later one given as IMAGE_ODB
+IMAGE_ODB ?= $(PLACED_ODB)
+place-image: $(IMAGE_ODB)
+	echo "read_db $(IMAGE_ODB)" > $(FLOW_BUILD)/write_place_def.tcl
 	echo "write_def $(FLOW_BUILD)/3_place.def" >> $(FLOW_BUILD)/write_place_def.tcl
 	openroad -no_init -exit $(FLOW_BUILD)/write_place_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
 	cd $(FLOW_BUILD) && klayout -zz -rd def_file=$(FLOW_BUILD)/3_place.def -rd image_file=$(FLOW_BUILD)/3_place.png \
@@ -135,6 +138,9 @@ check-floorplan-gp: $(PLACED_GP_ODB)
 
 check-floorplan: $(PLACED_ODB)
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
+
+check-floorplan-final: $(FINAL_ODB)
+	python3 scripts/check_floorplan.py --odb $(FINAL_ODB) --floorplan $(FLOW_RESULTS)/2_floorplan.odb --config flow/config.mk
 
 # Show that the check fails on a cell in the keep-out
 check-floorplan-selftest:

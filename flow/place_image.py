@@ -13,7 +13,7 @@ COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 design = read_def(def_file)
-sizes, blocks = read_sizes(platform)
+sizes, blocks, _ = read_sizes(platform)
 
 # Group cells by top-level unit
 # Units under 1% of the cells are drawn with the top level.

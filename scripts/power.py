@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+# Idle and partial-load power ratios
+
+import argparse
+import concurrent.futures
+import glob
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = "build/flow/results/asap7/ppf/base"
+RUNS = ["idle", "partial", "workload"]
+SCOPE = "power_tb/bench/dut/u_netlist"
+IDLE_LIMIT_PCT = 15.0
+PARTIAL_LIMIT_PCT = 45.0
+MIN_ANNOTATED_PCT = 95.0
+GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+
+# Typical corner: ASAP7 TT, LVT and SLVT, and the SRAM's only view
+LIBRARY_PATTERNS = [
+    "asap7sc7p5t_AO_{vt}_TT_nldm_*.lib*",
+    "asap7sc7p5t_INVBUF_{vt}_TT_nldm_*.lib*",
+    "asap7sc7p5t_OA_{vt}_TT_nldm_*.lib*",
+    "asap7sc7p5t_SEQ_{vt}_TT_nldm_*.lib*",
+    "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_*.lib*",
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(message):
+    print(f"power: {message}", flush=True)
+
+
+def elapsed(start):
+    return f"{time.time() - start:.0f} s"
+
+
+def run_logged(command, log, timeout, env=None, cwd=ROOT):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, env=env,
+                                    cwd=cwd)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
+        except OSError as error:
+            raise CheckError(f"cannot run {command[0]}: {error}")
+    return result.returncode
+
+
+def need_file(path, what):
+    if not Path(path).is_file():
+        raise CheckError(f"{what} {path} is missing")
+    return Path(path)
+
+
+def libraries():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise CheckError("FLOW_HOME is not set")
+    folder = Path(flow_home) / "platforms/asap7/lib/NLDM"
+    found = []
+    for vt in ["LVT", "SLVT"]:
+        for pattern in LIBRARY_PATTERNS:
+            matches = sorted(glob.glob(str(folder / pattern.format(vt=vt))))
+            if len(matches) != 1:
+                raise CheckError(f"expected one Liberty file for {pattern.format(vt=vt)}, found {len(matches)}")
+            found.append(matches[0])
+    found.append(str(need_file(folder / "fakeram_256x128.lib", "SRAM Liberty")))
+    return found
+
+
+# Bench on the netlist
+
+def module_names(path):
+    text = Path(path).read_text(errors="replace")
+    return set(re.findall(r"^\s*module\s+\\?([A-Za-z0-9_$]+)", text, re.MULTILINE))
+
+
+def rename_netlist(netlist, build):
+    # Rename the top module so that tb/power_ppf.sv can stand in for it
+    text = Path(netlist).read_text(errors="replace")
+    text, count = re.subn(r"^module\s+ppf\s*\(", "module ppf_netlist (", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        raise CheckError(f"no module ppf in {netlist}")
+    renamed = build / "ppf_netlist.v"
+    renamed.write_text(text)
+    return renamed
+
+
+def trace_config(build, bench_file, netlist):
+    # Trace only what power needs: the design's ports and the cell pins. The bench's own variables and the
+    # netlist's nets are left out, which keeps the runs fast and the activity files small.
+    lines = Path(bench_file).read_text().splitlines()
+    start = next((i for i, line in enumerate(lines) if re.match(r"\s*ppf\s+dut\s*\(", line)), None)
+    if start is None:
+        raise CheckError(f"no 'ppf dut' instance in {bench_file}")
+    end = next((i for i in range(start, len(lines)) if re.match(r"\s*\);", lines[i])), None)
+    if end is None:
+        raise CheckError(f"the design instance in {bench_file} has no end")
+
+    # Find the block of net declarations, which comes before the first cell
+    first_wire = None
+    last_wire = None
+    with open(netlist, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            if re.match(r"\s*wire\b", line):
+                first_wire = first_wire or number
+                last_wire = number
+            elif first_wire and line.strip():
+                break
+    if first_wire is None:
+        raise CheckError(f"no net declarations in {netlist}")
+
+    config = build / "trace.vlt"
+    name = Path(bench_file).name
+    config.write_text("`verilator_config\n"
+                      f"tracing_off -file \"*/{name}\" -lines 1-{start}\n"
+                      f"tracing_off -file \"*/{name}\" -lines {end + 2}-{len(lines)}\n"
+                      f"tracing_off -file \"*/{Path(netlist).name}\" -lines {first_wire}-{last_wire}\n")
+    return config
+
+
+def build_bench(args, build):
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design.get("bench") or {}
+    bench_files = [need_file(ROOT / name, "bench file") for name in bench.get("files") or ["tb/ppf_tb.sv"]]
+    cells = need_file(args.cells, "cell model file")
+    netlist = rename_netlist(need_file(args.netlist, "netlist"), build)
+    shell = need_file(ROOT / "tb/power_ppf.sv", "netlist shell")
+    wrapper = need_file(ROOT / "tb/power_tb.sv", "power wrapper")
+
+    # Add the hand models of cells and macros that the cell file leaves out
+    defined = module_names(cells)
+    models = [path for path in sorted((ROOT / "tb/models").glob("*.v")) if path.stem not in defined]
+    sources = [trace_config(build, bench_files[0], netlist), cells] + models + [netlist, shell] + bench_files + \
+        [wrapper]
+    options = ["--top-module", "power_tb", "--timescale", bench.get("timescale", "1ns/1ps")]
+    arguments = build / "verilator.args"
+    arguments.write_text("\n".join(options + [str(path) for path in sources]) + "\n")
+
+    # Skip the build when nothing has changed
+    digest = hashlib.sha256()
+    for path in [arguments] + sources:
+        digest.update(Path(path).read_bytes())
+    stamp = build / "bench.sha"
+    binary = build / "obj/Vpower_tb"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        say(f"bench is up to date ({binary})")
+        return binary
+
+    say(f"building the bench on {args.netlist} with {cells}")
+    start = time.time()
+    stamp.unlink(missing_ok=True)
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal",
+               "-j", str(args.jobs), "-Mdir", str(build / "obj"), "-f", str(arguments)]
+    status = run_logged(command, build / "logs/build.log", args.timeout)
+    if status != 0 or not binary.is_file():
+        raise CheckError(f"bench build failed, see {build / 'logs/build.log'}")
+    stamp.write_text(digest.hexdigest())
+    say(f"bench built in {elapsed(start)}")
+    return binary
+
+
+def period_ns():
+    design = json.loads((ROOT / "design.json").read_text())
+    return float((design.get("clocks") or [{}])[0].get("period_ns") or 1.0)
+
+
+def run_bench(binary, build, name, timeout):
+    raw = build / f"{name}.raw.saif"
+    log = build / f"logs/{name}.log"
+    raw.unlink(missing_ok=True)
+    start = time.time()
+    command = [str(binary), f"+test={name}", f"+saif={raw}", f"+period_ns={period_ns():g}"]
+    status = run_logged(command, log, timeout)
+    text = log.read_text(errors="replace")
+    closed = re.search(r"^POWER WINDOW CLOSED run \S+ cycle \d+ beat \d+ at \d+ ps, (\d+) cycles, (\d+) beats",
+                       text, re.MULTILINE)
+    if "ERROR" in text or "BENCH FAIL" in text:
+        line = next(line for line in text.splitlines() if "ERROR" in line or "BENCH FAIL" in line)
+        raise CheckError(f"run {name} failed: {line.strip()} (see {log})")
+    if status != 0 or not closed:
+        raise CheckError(f"run {name} ended without closing its power window (exit {status}, see {log})")
+    return {"cycles": int(closed.group(1)), "beats": int(closed.group(2)), "seconds": time.time() - start}
+
+
+# Activity files
+
+NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+SAIF_ID = re.compile(r"^[A-Za-z_][A-Za-z0-9_$\[\]\\.]*$")
+
+
+def saif_name(name, instance=False):
+    # Map '/' as the instance renaming in scripts/power.tcl does. The database keeps the brackets of an instance
+    # name escaped, and the reader drops one level of escapes, so they get two.
+    name = name.replace("/", "..")
+    if instance:
+        name = name.replace("[", "\\\\\\[").replace("]", "\\\\\\]")
+    if not SAIF_ID.match(name):
+        raise CheckError(f"name '{name}' cannot be written in SAIF")
+    return name
+
+
+def scopes(lines):
+    # Give each line with the depth of the instance that holds it
+    stack = []
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("(INSTANCE"):
+            stack.append("instance")
+        elif stripped.startswith("(NET") or stripped.startswith("(PORT"):
+            stack.append("block")
+        depth = stack.count("instance")
+        yield line, depth
+        if stripped == ")" and stack:
+            stack.pop()
+
+
+def fix_activity(raw, fixed, cycles):
+    # Verilator's SAIF duration runs from time zero and T0 with it, while toggles and T1 count from the
+    # start of the dump. The window marker is high for exactly the dumped time, which becomes the duration.
+    if not raw.is_file():
+        raise CheckError(f"activity file {raw} is missing")
+    lines = raw.read_text().splitlines()
+    window = None
+    for line, depth in scopes(lines):
+        match = NET_LINE.match(line)
+        if match and depth == 1 and match.group(2) == "window_open":
+            window = int(match.group(4))
+    expected = round(cycles * period_ns() * 1000)
+    if window is None:
+        raise CheckError(f"{raw} has no window marker")
+    if abs(window - expected) > period_ns() * 1000:
+        raise CheckError(f"{raw} covers {window} ps, but the window was {cycles} cycles")
+
+    out = []
+    nets = 0
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("(DURATION"):
+            out.append(f"(DURATION {window})")
+            continue
+        if stripped.startswith("(INSTANCE "):
+            indent = line[:len(line) - len(line.lstrip())]
+            out.append(f"{indent}(INSTANCE {saif_name(stripped.split(' ', 1)[1], instance=True)}")
+            continue
+        match = NET_LINE.match(line)
+        if match:
+            high = int(match.group(4))
+            if high > window:
+                raise CheckError(f"{raw}: {match.group(2)} is high for longer than the window")
+            out.append(f"{match.group(1)}({saif_name(match.group(2))} (T0 {window - high}) (T1 {high}) "
+                       f"(TZ 0) (TX 0) (TB 0) (TC {match.group(8)}))")
+            nets += 1
+            continue
+        out.append(line)
+    fixed.write_text("\n".join(out) + "\n")
+    return window, nets
+
+
+# Power in OpenROAD
+
+def parasitics(args, build, odb):
+    if args.spef:
+        return "spef", need_file(args.spef, "SPEF")
+    flow_spef = odb.with_suffix(".spef")
+    if flow_spef.is_file() and flow_spef.stat().st_mtime >= odb.stat().st_mtime:
+        return "spef", flow_spef
+
+    # Find out whether the database is routed
+    probe = build / "logs/routed.tcl"
+    probe.write_text(f"read_db {odb}\n"
+                     "set wires 0\n"
+                     "foreach net [[ord::get_db_block] getNets] {\n"
+                     "  if {[$net getSigType] == \"SIGNAL\" && [$net getWire] != \"NULL\"} { incr wires }\n"
+                     "}\n"
+                     "puts \"routed signal nets: $wires\"\n")
+    log = build / "logs/routed.log"
+    status = run_logged(["openroad", "-no_init", "-exit", str(probe)], log, args.timeout)
+    found = re.search(r"^routed signal nets: (\d+)", log.read_text(errors="replace"), re.MULTILINE)
+    if status != 0 or not found:
+        raise CheckError(f"cannot read {odb}, see {log}")
+    if int(found.group(1)) == 0:
+        if args.placement_parasitics:
+            say(f"{odb} is not routed, so wire parasitics are estimated from placement")
+            return "placement", None
+        raise CheckError(f"{odb} is not routed and has no SPEF")
+
+    spef = build / "ppf.spef"
+    if spef.is_file() and spef.stat().st_mtime >= odb.stat().st_mtime:
+        say(f"reusing {spef}")
+        return "spef", spef
+    say(f"extracting parasitics from {odb}")
+    start = time.time()
+    env = dict(os.environ, POWER_STEP="extract", POWER_ODB=str(odb), POWER_SPEF=str(spef),
+               POWER_RCX_RULES=str(need_file(Path(os.environ["FLOW_HOME"]) / "platforms/asap7/rcx_patterns.rules",
+                                             "extraction rules")))
+    log = build / "logs/extract.log"
+    status = run_logged(["openroad", "-no_init", "-exit", "-threads", str(args.jobs), str(ROOT / "scripts/power.tcl")],
+                        log, args.timeout, env=env)
+    if status != 0 or not spef.is_file():
+        spef.unlink(missing_ok=True)
+        raise CheckError(f"extraction failed, see {log}")
+    say(f"extracted in {elapsed(start)}")
+    return "spef", spef
+
+
+def report_power(args, build, odb, source, spef, saif, name):
+    report = build / f"{name}.power.rpt"
+    for path in [report, Path(f"{report}.annotation"), Path(f"{report}.unannotated")]:
+        path.unlink(missing_ok=True)
+    env = dict(os.environ, POWER_STEP="power", POWER_ODB=str(odb), POWER_LIBS=" ".join(libraries()),
+               POWER_SDC=str(ROOT / "constraints/ppf_func.sdc"), POWER_PARASITICS=source,
+               POWER_SPEF=str(spef or ""), POWER_SCOPE=SCOPE, POWER_SAIF=str(saif), POWER_REPORT=str(report),
+               POWER_SET_RC=str(Path(os.environ["FLOW_HOME"]) / "platforms/asap7/setRC.tcl"))
+    log = build / f"logs/{name}.openroad.log"
+    start = time.time()
+    status = run_logged(["openroad", "-no_init", "-exit", "-threads", "1", str(ROOT / "scripts/power.tcl")], log,
+                        args.timeout, env=env)
+    if status != 0 or not report.is_file():
+        errors = [line for line in log.read_text(errors="replace").splitlines() if "ERROR" in line or "Error" in line]
+        raise CheckError(f"power of {name} failed: {errors[0] if errors else 'no report'} (see {log})")
+    return parse_power(report, name) | {"seconds": time.time() - start}
+
+
+def parse_power(report, name):
+    # Every group row must be present with four numbers in watts
+    text = Path(report).read_text(errors="replace")
+    groups = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields and fields[0] in GROUPS:
+            try:
+                groups[fields[0]] = [float(value) * 1000.0 for value in fields[1:5]]
+            except (ValueError, IndexError):
+                raise CheckError(f"cannot read the {fields[0]} row of {report}: {line.strip()}")
+    missing = [group for group in GROUPS if group not in groups]
+    if missing:
+        raise CheckError(f"{report} has no {', '.join(missing)} row")
+
+    cells = [sum(groups[group][i] for group in ["Sequential", "Combinational", "Clock", "Pad"]) for i in range(4)]
+    macro = groups["Macro"]
+    total = groups["Total"]
+    if any(abs(cells[i] + macro[i] - total[i]) > 0.01 * max(total[i], 1e-6) + 1e-6 for i in range(4)):
+        raise CheckError(f"the groups of {report} do not add up to its total")
+
+    # Count annotated pins
+    annotation = Path(f"{report}.annotation")
+    if not annotation.is_file():
+        raise CheckError(f"{annotation} is missing")
+    counts = {}
+    for line in annotation.read_text(errors="replace").splitlines():
+        match = re.match(r"^\s*(\S+)\s+(\d+)\s*$", line)
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    if "saif" not in counts and "unannotated" not in counts:
+        raise CheckError(f"cannot read {annotation}")
+    annotated = counts.get("saif", 0)
+    pins = annotated + counts.get("unannotated", 0)
+    share = 100.0 * annotated / pins if pins else 0.0
+    return {"cells": cells, "macro": macro, "annotated": annotated, "pins": pins, "share": share}
+
+
+# Verdict
+
+def judge(results, windows):
+    failures = []
+    for name in RUNS:
+        if results[name]["share"] < MIN_ANNOTATED_PCT:
+            failures.append(f"{name}: activity annotates {results[name]['share']:.1f}% of pins "
+                            f"(at least {MIN_ANNOTATED_PCT:g}%)")
+    full = results["workload"]["cells"][3]
+    if full <= 0:
+        failures.append("full-load standard-cell power is zero")
+        return failures, None, None
+    idle_pct = 100.0 * results["idle"]["cells"][3] / full
+    partial_pct = 100.0 * results["partial"]["cells"][3] / full
+    if idle_pct > IDLE_LIMIT_PCT:
+        failures.append(f"idle ratio {idle_pct:.2f}% is over {IDLE_LIMIT_PCT:g}%")
+    if partial_pct > PARTIAL_LIMIT_PCT:
+        failures.append(f"partial-load ratio {partial_pct:.2f}% is over {PARTIAL_LIMIT_PCT:g}%")
+    return failures, idle_pct, partial_pct
+
+
+def print_results(results, windows, source):
+    labels = {"idle": "idle", "partial": "partial load", "workload": "full load"}
+    print()
+    print(f"Power at the typical corner (TT, 0.7 V, 25 C), {source} parasitics, in mW")
+    print(f"{'run':<14}{'part':<18}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}"
+          f"{'window':>14}{'annotated':>12}")
+    for name in RUNS:
+        result = results[name]
+        window = windows.get(name, {})
+        cycles = f"{window['cycles']} cycles" if "cycles" in window else "-"
+        share = f"{result['share']:.1f}%"
+        values = "".join(f"{value:>10.3f}" for value in result["cells"][:1]) + \
+            f"{result['cells'][1]:>11.3f}{result['cells'][2]:>10.3f}{result['cells'][3]:>10.3f}"
+        print(f"{labels[name]:<14}{'standard cells':<18}{values}{cycles:>14}{share:>12}")
+        values = f"{result['macro'][0]:>10.3f}{result['macro'][1]:>11.3f}{result['macro'][2]:>10.3f}" \
+            f"{result['macro'][3]:>10.3f}"
+        print(f"{'':<14}{'SRAM (estimate)':<18}{values}")
+    print("SRAM figures are estimates from the typical-only abstract model of fakeram_256x128.")
+    print()
+
+
+def evaluate(results, windows, source):
+    print_results(results, windows, source)
+    failures, idle_pct, partial_pct = judge(results, windows)
+    if idle_pct is not None:
+        verdict = "PASS" if idle_pct <= IDLE_LIMIT_PCT else "FAIL"
+        print(f"idle / full load          {idle_pct:6.2f}%  (at most {IDLE_LIMIT_PCT:g}%)  {verdict}")
+        verdict = "PASS" if partial_pct <= PARTIAL_LIMIT_PCT else "FAIL"
+        print(f"partial / full load       {partial_pct:6.2f}%  (at most {PARTIAL_LIMIT_PCT:g}%)  {verdict}")
+        print(f"FIGURE idle_pct {idle_pct:.2f}")
+        print(f"FIGURE partial_pct {partial_pct:.2f}")
+    for failure in failures:
+        print(f"fail: {failure}")
+    return failures
+
+
+# Main run
+
+def main_run(args, build, odb):
+    start = time.time()
+    binary = build_bench(args, build)
+
+    # Simulate the three runs
+    say(f"running {', '.join(RUNS)} on {args.jobs} threads")
+    windows = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {name: pool.submit(run_bench, binary, build, name, args.timeout) for name in RUNS}
+        for name in RUNS:
+            windows[name] = futures[name].result()
+            say(f"run {name}: window of {windows[name]['cycles']} cycles and {windows[name]['beats']} beats, "
+                f"{windows[name]['seconds']:.0f} s")
+
+    # Fix the activity windows
+    for name in RUNS:
+        window, nets = fix_activity(build / f"{name}.raw.saif", build / f"{name}.saif", windows[name]["cycles"])
+        say(f"activity {name}: {nets} nets over {window} ps")
+
+    source, spef = parasitics(args, build, odb)
+    say(f"computing power with {source} parasitics")
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {name: pool.submit(report_power, args, build, odb, source, spef, build / f"{name}.saif", name)
+                   for name in RUNS}
+        for name in RUNS:
+            results[name] = futures[name].result()
+            say(f"power {name}: {results[name]['seconds']:.0f} s")
+    (build / "results.json").write_text(json.dumps({"results": results, "windows": windows, "source": source,
+                                                    "odb": str(odb)}, indent=1))
+    failures = evaluate(results, windows, source)
+    say(f"finished in {elapsed(start)}")
+    return failures
+
+
+# Self-test
+
+def self_test(args, build, odb):
+    saved = build / "results.json"
+    if not saved.is_file():
+        raise CheckError(f"{saved} is missing: run the power check first")
+    state = json.loads(saved.read_text())
+    if state["odb"] != str(odb):
+        raise CheckError(f"{saved} is for {state['odb']}, not {odb}")
+    selftest = build / "selftest"
+    (selftest / "logs").mkdir(parents=True, exist_ok=True)
+    source, spef = parasitics(args, build, odb)
+
+    # Bad idle activity: the full-load run's, one without the cell scopes, and none
+    cases = [
+        ("full-load activity as idle", build / "workload.saif", "idle ratio"),
+        ("activity without cell scopes", selftest / "idle_cut.saif", "annotates"),
+        ("missing activity file", selftest / "absent.saif", "missing"),
+    ]
+    cut_scopes(build / "idle.saif", selftest / "idle_cut.saif")
+    caught = 0
+    for label, saif, expected in cases:
+        say(f"self-test: {label}")
+        results = dict(state["results"])
+        try:
+            need_file(saif, "activity file")
+            results["idle"] = report_power(args, selftest, odb, source, spef, saif, "idle")
+            failures = evaluate(results, state["windows"], source)
+        except CheckError as error:
+            failures = [str(error)]
+            print(f"fail: {error}")
+        if any(expected in failure for failure in failures):
+            say(f"self-test: {label}: failed as expected")
+            caught += 1
+        else:
+            say(f"self-test: {label}: NOT caught")
+    return caught == len(cases)
+
+
+def cut_scopes(saif, cut):
+    # Keep the scopes down to the design's own nets and drop every cell below it
+    if not Path(saif).is_file():
+        raise CheckError(f"activity file {saif} is missing")
+    depth_of_design = len(SCOPE.split("/"))
+    lines = [line for line, depth in scopes(Path(saif).read_text().splitlines()) if depth <= depth_of_design]
+    Path(cut).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and partial-load power against full load")
+    parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb")
+    parser.add_argument("--netlist", default=f"{RESULTS}/6_final.v")
+    parser.add_argument("--cells", default="build/sim_cells/asap7_cells.v")
+    parser.add_argument("--spef", help="parasitics to read instead of extracting them")
+    parser.add_argument("--build", default="build/power")
+    parser.add_argument("--placement-parasitics", action="store_true",
+                        help="accept a database without routing and estimate its wires (development only)")
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    os.chdir(ROOT)
+    build = Path(args.build).resolve()
+    (build / "logs").mkdir(parents=True, exist_ok=True)
+    odb = Path(args.odb).resolve()
+    args.netlist = Path(args.netlist).resolve()
+    args.cells = Path(args.cells).resolve()
+
+    try:
+        need_file(odb, "database")
+        libraries()
+        if args.selftest:
+            passed = self_test(args, build, odb)
+            print("SELFTEST PASS" if passed else "SELFTEST FAIL")
+            return 0 if passed else 1
+        failures = main_run(args, build, odb)
+    except CheckError as error:
+        print(f"fail: {error}")
+        print("SELFTEST FAIL" if args.selftest else "POWER FAIL")
+        return 1
+    print("POWER PASS" if not failures else "POWER FAIL")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

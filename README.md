@@ -8,31 +8,49 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Placed layout](runs/place.png)
+![Layout after the clock tree](runs/cts.png)
 
-The picture is the placed database of run r05 (commit `ac8b434`), cells
-coloured by unit, macros dark grey, the northeast keep-out outlined in red.
+The picture is the database of run r06 after the clock tree (commit
+`a72a292`), cells coloured by unit, clock-tree and top-level cells grey,
+macros dark grey, the northeast keep-out outlined in red.
 
-**Status: not signed off.** The RTL, the reference model, the bench and the
-flow through detailed placement are in place. Scan stitching, the clock tree,
-routing, the GDS, power, IR drop and the hand-off views are not built yet, so
-most sign-off checks have not run; they are listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see below). The flow runs from
+synthesis through scan stitching, the clock tree and global routing; detailed
+routing, the GDS and the whole sign-off run are the next steps of run r06.
+Setup is met at the slow corner after the clock tree on placement parasitics,
+but hold is not repaired: about 20,000 endpoints miss hold at the fast corner,
+three quarters of them scan links. Checks that need the routed database are
+listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen as committed in `bd18e66` (134,096 synthesized cells, run
+r05), and with it the outline in `flow/outline.mk`: a die of 358.452 x 238.950
+um (85,652 um2) with a core of 354.132 x 234.630 um, at 54.0% utilization.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The plan gives the rule in its section on
+the RTL freeze.
 
 ## Targets and results
 
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | -11.1 ps after detailed placement (placement parasitics; trial bar -50 ps) | r05, `ac8b434` |
-| setup and hold in both modes, signed off | no negative slack | not run: no clock tree or routing | |
-| SLVT share | at most 28% of cells | 1 cell, 0.0% (placed netlist) | r05, `ac8b434` |
+| setup, slow corner, functional mode | no negative slack | +0.16 ps after the clock tree and repair (placement parasitics) | r06, `a72a292` |
+| hold, both corners and modes | no negative slack | not repaired: 19,944 endpoints below 0 at the fast corner, worst -198 ps (tree before repair) | r06, `a72a292` |
+| setup and hold, signed off | no negative slack | not run: not routed | |
+| clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,925 flops and one of 256; `check-floorplan` passes | r06, `a949b5d` |
+| scan shift simulation | every chain | 16 of 16 chains shift on the placed and the clock-tree netlists | `make scan-shift`, r06 |
+| four-state simulation | no control output unknown after reset | 1 of 23 outputs unknown (`pix_in_ready`) | `make four-state`, r06 |
+| SLVT share | at most 28% of cells | 2 of 131,950 cells (placed netlist) | `scripts/vt_mix.py`, r06 |
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 134,096 synthesized | r05, `ac8b434` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 53.9% placed | r05, `ac8b434` |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | not run | |
-| idle standard-cell power | at most 15% of full load | not run | |
-| partial-load standard-cell power | at most 45% of full load | not run | |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | not run: not routed | |
+| idle standard-cell power | at most 15% of full load | not run on the routed database | |
+| partial-load standard-cell power | at most 45% of full load | not run on the routed database | |
 | bench on the RTL | every run passes | 11 of 11 | `signoff --only bench`, `8503cfc` |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage`, `8503cfc` |
+| coverage | 90% of lines and branches | passed, in CI from the freeze on | `signoff --only coverage`, `a949b5d` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, passed | `signoff --only mutants`, `b79e6c5` |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r05, `ac8b434` |
 
@@ -43,10 +61,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, `signoff run signoff/ppf.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on that database, and `scripts/check_floorplan.py` on it with its
-self-test, and ends with a line `N passed, M failed`. It takes about an hour,
-most of it synthesis, global placement and the mutants.
+lock,design,bench,coverage,mutants`, the flow through detailed placement with
+the scan chains, `signoff run --early` on that database,
+`scripts/check_floorplan.py` on it (floorplan and scan rules), and the
+self-tests of the floorplan, scan-rule, feed-point and Vt checks, and ends with
+a line `N passed, M failed`. It takes a little over an hour, most of it
+synthesis, placement and the mutants.
 
 Other targets:
 
@@ -55,11 +75,15 @@ Other targets:
 | `make bench` | builds the bench with Verilator and runs all eleven runs (about 2 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own tests |
-| `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/`, each redone only when its inputs' content changes |
-| `make outline` | derives `flow/outline.mk` from the synthesized netlist (frozen at RTL freeze) |
-| `make place-image` | the layout picture of the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow/`, each redone only when its inputs' content changes; `final` ends with the GDS |
+| `make outline` | derives `flow/outline.mk` from the synthesized netlist (frozen with the RTL) |
+| `make place-image` | the layout picture of the placed database, or of `IMAGE_ODB` |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole sign-off; most checks fail until the block is routed |
+| `make clock-report` | insertion delay and skew at the registers and the macros, one corner a session (`CLOCK_STAGE`, default `4_cts`) |
+| `make scan-shift`, `make four-state` | the scan shift simulation through all 16 chains and the four-state reset simulation, on `NETLIST` (default the final netlist); each has a `-selftest` target |
+| `make power` | standard-cell power of idle, partial and full load on the routed database, and the two ratios |
+| `make vt-mix`, `make sources` | the SLVT share of the final netlist, and the drop check's feed points against the final grid |
+| `make signoff` | builds everything to the GDS from a clean checkout, runs `signoff run signoff/ppf.toml` and then the project's own scripts; it runs outside CI |
 
 `build/` holds every built file and is not committed; making it a link to a
 folder outside the checkout keeps long runs across checkouts.
@@ -79,10 +103,10 @@ numpy, and pytest (installed by `.ci/run` from PyPI).
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`) |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model |
-| `tb/` | the top-level bench, its run script and simulation models |
+| `tb/` | the top-level bench and its run script, the scan shift and four-state benches, the power bench, simulation models, and their make fragments |
 | `tests/` | the case generator, the model's tests, and `tests/cases/` (generated stimulus and expected output) |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | ORFS configuration and hooks, synthesis script, outline, pins, macros, grid, scan swap |
-| `scripts/` | floorplan generator, floorplan check, cell count per unit |
+| `flow/` | ORFS configuration and hooks: synthesis, outline, pins, macros, grid, scan swap and stitching, clock tree, routing layers, clock report |
+| `scripts/` | floorplan generator, floorplan and scan check, cell count per unit, bump feed points and their check, Vt mix, cell models, scan shift, four-state and power scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the run table, run records, the layout picture |
+| `runs/` | the run table, run records, the layout pictures |
