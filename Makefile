@@ -25,6 +25,7 @@ include flow/flow.mk
 
 # Netlist simulations and power
 include tb/sim.mk
+include tb/power.mk
 
 # Early sign-off on the placed databases
 early: place

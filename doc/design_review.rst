@@ -6,9 +6,11 @@ again later by a second reading of the plan. Each finding is listed with the
 failing case that shows it, its severity, the fix that the specification now
 carries (or the reason for none), and the test or run that covers it. Bench
 runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``). Every bench run named here
-passes on the RTL of commit ``b79e6c5``. The four-state simulation is not yet a
-script of the project's, and the drop analysis and sign-off's crossing and
-timing checks need the routed database, so none of these has run.
+passes on the RTL of commit ``b79e6c5``. The four-state simulation
+(``make four-state``) runs on the netlists of run r06, where it still finds
+``pix_in_ready`` unknown after reset. The drop analysis and sign-off's crossing
+and timing checks need the routed database, which run r06 has not reached, so
+none of these has run.
 
 .. list-table::
    :header-rows: 1

@@ -2,10 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup slack at the slow
-corner (SS, 0.63 V, 100 C) with OCV and uncertainty, from the flow's placement
-report with placement parasitics; hold, global-route overflow and DRC count
-come only after the clock tree and routing, which no run has reached yet.
-Area is standard-cell area without macros.
+corner (SS, 0.63 V, 100 C) with OCV and uncertainty, with placement
+parasitics up to detailed placement and global-route parasitics after it.
+Hold is the worst hold slack of the two corners. Area is standard-cell area
+without macros.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,13 @@ Area is standard-cell area without macros.
      - not run
      - not run
      - 25,202 before repair
+   * - `r06 <r06-first-full-pass.rst>`_
+     - ``bd18e66`` (flow ``a72a292``)
+     - global routing; detailed routing under way
+     - 134,096
+     - -386.2
+     - -48,398
+     - -368.4 ps, not repaired
+     - 0
+     - not run
+     - 27,136 (142,926 cells)

@@ -185,8 +185,9 @@ def run_bench(binary, build, name, timeout):
     text = log.read_text(errors="replace")
     closed = re.search(r"^POWER WINDOW CLOSED run \S+ cycle \d+ beat \d+ at \d+ ps, (\d+) cycles, (\d+) beats",
                        text, re.MULTILINE)
-    if "ERROR" in text or "BENCH FAIL" in text:
-        line = next(line for line in text.splitlines() if "ERROR" in line or "BENCH FAIL" in line)
+    errors = [line for line in text.splitlines() if "ERROR" in line or "%Error" in line or "BENCH FAIL" in line]
+    if errors:
+        line = errors[0]
         raise CheckError(f"run {name} failed: {line.strip()} (see {log})")
     if status != 0 or not closed:
         raise CheckError(f"run {name} ended without closing its power window (exit {status}, see {log})")
@@ -199,12 +200,9 @@ NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(T
 SAIF_ID = re.compile(r"^[A-Za-z_][A-Za-z0-9_$\[\]\\.]*$")
 
 
-def saif_name(name, instance=False):
-    # Map '/' as the instance renaming in scripts/power.tcl does. The database keeps the brackets of an instance
-    # name escaped, and the reader drops one level of escapes, so they get two.
+def saif_name(name):
+    # Map '/' as the instance renaming in scripts/power.tcl does
     name = name.replace("/", "..")
-    if instance:
-        name = name.replace("[", "\\\\\\[").replace("]", "\\\\\\]")
     if not SAIF_ID.match(name):
         raise CheckError(f"name '{name}' cannot be written in SAIF")
     return name
@@ -214,6 +212,7 @@ def scopes(lines):
     # Give each line with the depth of the instance that holds it
     stack = []
     for line in lines:
+        line = line.rstrip("\n")
         stripped = line.strip()
         if stripped.startswith("(INSTANCE"):
             stack.append("instance")
@@ -228,42 +227,43 @@ def scopes(lines):
 def fix_activity(raw, fixed, cycles):
     # Verilator's SAIF duration runs from time zero and T0 with it, while toggles and T1 count from the
     # start of the dump. The window marker is high for exactly the dumped time, which becomes the duration.
+    # Verilator also counts one transition for every bit that is high when the dump starts. That is at most
+    # one toggle per net in the window and is left in.
     if not raw.is_file():
         raise CheckError(f"activity file {raw} is missing")
-    lines = raw.read_text().splitlines()
     window = None
-    for line, depth in scopes(lines):
-        match = NET_LINE.match(line)
-        if match and depth == 1 and match.group(2) == "window_open":
-            window = int(match.group(4))
+    with open(raw) as handle:
+        for line, depth in scopes(handle):
+            match = NET_LINE.match(line)
+            if match and depth == 1 and match.group(2) == "window_open":
+                window = int(match.group(4))
+                break
     expected = round(cycles * period_ns() * 1000)
     if window is None:
         raise CheckError(f"{raw} has no window marker")
     if abs(window - expected) > period_ns() * 1000:
         raise CheckError(f"{raw} covers {window} ps, but the window was {cycles} cycles")
 
-    out = []
+    # Rewrite it line by line, since the files run to tens of megabytes
     nets = 0
-    for line in lines:
-        stripped = line.strip()
-        if stripped.startswith("(DURATION"):
-            out.append(f"(DURATION {window})")
-            continue
-        if stripped.startswith("(INSTANCE "):
-            indent = line[:len(line) - len(line.lstrip())]
-            out.append(f"{indent}(INSTANCE {saif_name(stripped.split(' ', 1)[1], instance=True)}")
-            continue
-        match = NET_LINE.match(line)
-        if match:
-            high = int(match.group(4))
-            if high > window:
-                raise CheckError(f"{raw}: {match.group(2)} is high for longer than the window")
-            out.append(f"{match.group(1)}({saif_name(match.group(2))} (T0 {window - high}) (T1 {high}) "
-                       f"(TZ 0) (TX 0) (TB 0) (TC {match.group(8)}))")
-            nets += 1
-            continue
-        out.append(line)
-    fixed.write_text("\n".join(out) + "\n")
+    with open(raw) as source, open(fixed, "w") as out:
+        for line in source:
+            line = line.rstrip("\n")
+            stripped = line.strip()
+            match = NET_LINE.match(line)
+            if stripped.startswith("(DURATION"):
+                line = f"(DURATION {window})"
+            elif stripped.startswith("(INSTANCE "):
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}(INSTANCE {saif_name(stripped.split(' ', 1)[1])}"
+            elif match:
+                high = int(match.group(4))
+                if high > window:
+                    raise CheckError(f"{raw}: {match.group(2)} is high for longer than the window")
+                line = f"{match.group(1)}({saif_name(match.group(2))} (T0 {window - high}) (T1 {high}) " \
+                    f"(TZ 0) (TX 0) (TB 0) (TC {match.group(8)}))"
+                nets += 1
+            out.write(line + "\n")
     return window, nets
 
 
@@ -394,25 +394,22 @@ def judge(results, windows):
 def print_results(results, windows, source):
     labels = {"idle": "idle", "partial": "partial load", "workload": "full load"}
     print()
-    print(f"Power at the typical corner (TT, 0.7 V, 25 C), {source} parasitics, in mW")
+    print(f"Power at the typical corner (TT, 0.70 V, 25 C) with {source} parasitics, in mW")
     print(f"{'run':<14}{'part':<18}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}"
-          f"{'window':>14}{'annotated':>12}")
+          f"{'window':>16}{'annotated':>11}")
     for name in RUNS:
         result = results[name]
-        window = windows.get(name, {})
-        cycles = f"{window['cycles']} cycles" if "cycles" in window else "-"
-        share = f"{result['share']:.1f}%"
-        values = "".join(f"{value:>10.3f}" for value in result["cells"][:1]) + \
-            f"{result['cells'][1]:>11.3f}{result['cells'][2]:>10.3f}{result['cells'][3]:>10.3f}"
-        print(f"{labels[name]:<14}{'standard cells':<18}{values}{cycles:>14}{share:>12}")
-        values = f"{result['macro'][0]:>10.3f}{result['macro'][1]:>11.3f}{result['macro'][2]:>10.3f}" \
-            f"{result['macro'][3]:>10.3f}"
-        print(f"{'':<14}{'SRAM (estimate)':<18}{values}")
-    print("SRAM figures are estimates from the typical-only abstract model of fakeram_256x128.")
+        window = f"{windows[name]['cycles']} cycles" if name in windows else "-"
+        internal, switching, leakage, total = result["cells"]
+        print(f"{labels[name]:<14}{'standard cells':<18}{internal:>10.3f}{switching:>11.3f}{leakage:>10.3f}"
+              f"{total:>10.3f}{window:>16}{result['share']:>10.1f}%")
+        internal, switching, leakage, total = result["macro"]
+        print(f"{'':<14}{'SRAM, estimate':<18}{internal:>10.3f}{switching:>11.3f}{leakage:>10.3f}{total:>10.3f}")
+    print("The SRAM rows are estimates from the typical-only abstract model of fakeram_256x128.")
     print()
 
 
-def evaluate(results, windows, source):
+def evaluate(results, windows, source, figures=True):
     print_results(results, windows, source)
     failures, idle_pct, partial_pct = judge(results, windows)
     if idle_pct is not None:
@@ -420,8 +417,9 @@ def evaluate(results, windows, source):
         print(f"idle / full load          {idle_pct:6.2f}%  (at most {IDLE_LIMIT_PCT:g}%)  {verdict}")
         verdict = "PASS" if partial_pct <= PARTIAL_LIMIT_PCT else "FAIL"
         print(f"partial / full load       {partial_pct:6.2f}%  (at most {PARTIAL_LIMIT_PCT:g}%)  {verdict}")
-        print(f"FIGURE idle_pct {idle_pct:.2f}")
-        print(f"FIGURE partial_pct {partial_pct:.2f}")
+        if figures:
+            print(f"FIGURE idle_pct {idle_pct:.2f}")
+            print(f"FIGURE partial_pct {partial_pct:.2f}")
     for failure in failures:
         print(f"fail: {failure}")
     return failures
@@ -467,12 +465,12 @@ def main_run(args, build, odb):
 # Self-test
 
 def self_test(args, build, odb):
+    # Reuse the last run on this database, or make one, whatever its verdict
     saved = build / "results.json"
-    if not saved.is_file():
-        raise CheckError(f"{saved} is missing: run the power check first")
+    if not saved.is_file() or json.loads(saved.read_text()).get("odb") != str(odb):
+        say("no power results for this database yet, running the check first")
+        main_run(args, build, odb)
     state = json.loads(saved.read_text())
-    if state["odb"] != str(odb):
-        raise CheckError(f"{saved} is for {state['odb']}, not {odb}")
     selftest = build / "selftest"
     (selftest / "logs").mkdir(parents=True, exist_ok=True)
     source, spef = parasitics(args, build, odb)
@@ -491,7 +489,7 @@ def self_test(args, build, odb):
         try:
             need_file(saif, "activity file")
             results["idle"] = report_power(args, selftest, odb, source, spef, saif, "idle")
-            failures = evaluate(results, state["windows"], source)
+            failures = evaluate(results, state["windows"], source, figures=False)
         except CheckError as error:
             failures = [str(error)]
             print(f"fail: {error}")
@@ -508,8 +506,10 @@ def cut_scopes(saif, cut):
     if not Path(saif).is_file():
         raise CheckError(f"activity file {saif} is missing")
     depth_of_design = len(SCOPE.split("/"))
-    lines = [line for line, depth in scopes(Path(saif).read_text().splitlines()) if depth <= depth_of_design]
-    Path(cut).write_text("\n".join(lines) + "\n")
+    with open(saif) as source, open(cut, "w") as out:
+        for line, depth in scopes(source):
+            if depth <= depth_of_design:
+                out.write(line + "\n")
 
 
 def main():

@@ -1,0 +1,22 @@
+# Power ratios on the routed block
+
+PYTHON        ?= python3
+POWER_ODB     ?= build/flow/results/asap7/ppf/base/6_final.odb
+POWER_NETLIST ?= build/flow/results/asap7/ppf/base/6_final.v
+POWER_CELLS   ?= build/sim_cells/asap7_cells.v
+POWER_BUILD   ?= build/power
+POWER_JOBS    ?= 3
+POWER_ARGS    ?=
+
+POWER = $(PYTHON) scripts/power.py --odb $(POWER_ODB) --netlist $(POWER_NETLIST) --cells $(POWER_CELLS) \
+	--build $(POWER_BUILD) --jobs $(POWER_JOBS) $(POWER_ARGS)
+
+.PHONY: power power-selftest
+
+# Simulate idle, partial and full load on the netlist and compare their power
+power: $(POWER_CELLS)
+	$(POWER)
+
+# Give the check bad idle activity, which it must reject
+power-selftest: $(POWER_CELLS)
+	$(POWER) --selftest

@@ -47,8 +47,8 @@ the RTL freeze.
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 134,096 synthesized | r05, `ac8b434` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 53.9% placed | r05, `ac8b434` |
 | static IR drop | 3% at 1.25 x full load (2.4% at full load) | not run: not routed | |
-| idle standard-cell power | at most 15% of full load | not run on the routed database | |
-| partial-load standard-cell power | at most 45% of full load | not run on the routed database | |
+| idle standard-cell power | at most 15% of full load | 4.36% (2.29 of 52.38 mW) on the clock-tree database with placement parasitics; not yet routed | r06, `make power` |
+| partial-load standard-cell power | at most 45% of full load | 25.94% (13.59 of 52.38 mW), same database | r06, `make power` |
 | bench on the RTL | every run passes | 11 of 11 | `signoff --only bench`, `8503cfc` |
 | coverage | 90% of lines and branches | passed, in CI from the freeze on | `signoff --only coverage`, `a949b5d` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, passed | `signoff --only mutants`, `b79e6c5` |
