@@ -16,6 +16,16 @@ sdc = ["constraints/ppf_func.sdc"]
 name = "shift"
 sdc = ["constraints/ppf_shift.sdc"]
 
+# Scan ports in the functional mode
+# scan_en holds every scan path off there, and the specification budgets the scan ports in the shift mode alone. The
+# inputs carry the 40% budget of the other core ports only so that each has a clock.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 # Whole-word model: the installed one ORs each write into the old word
 [[macro]]
 name = "fakeram_256x128"
