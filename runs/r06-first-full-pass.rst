@@ -159,7 +159,12 @@ beside it::
    Elapsed time: 50:12.65[h:]min:sec. CPU time: user 27848.76 sys 378.99 (936%). Peak memory: 34330192KB.
 
 Pin access alone took 25 minutes in global routing and again in detailed
-routing. Detailed routing now runs at 8 threads (``FLOW_ROUTE_CORES``).
+routing. Detailed routing now runs at 8 threads (``FLOW_ROUTE_CORES``). The
+second attempt, at 8 threads, finished pin access in 24 minutes and was stopped
+at the start of its first iteration, because it could not have reached the GDS
+and a sign-off run in the time left; no routed database exists yet. At the
+rate of the first attempt, the first iteration alone takes about 70 minutes at
+10 threads.
 
 The global-routed database holds 142,926 standard cells (27,136 um2, taps
 left out), 1,912 of them SLVT (1.3%).

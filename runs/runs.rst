@@ -72,7 +72,7 @@ without macros.
      - 25,202 before repair
    * - `r06 <r06-first-full-pass.rst>`_
      - ``bd18e66`` (flow ``a72a292``)
-     - global routing; detailed routing under way
+     - global routing; detailed routing stopped
      - 134,096
      - -386.2
      - -48,398

@@ -14,9 +14,12 @@ The picture is the database of run r06 after the clock tree (commit
 `a72a292`), cells coloured by unit, clock-tree and top-level cells grey,
 macros dark grey, the northeast keep-out outlined in red.
 
-**Status: not signed off.** The RTL is frozen (see below). The flow runs from
-synthesis through scan stitching, the clock tree and global routing; detailed
-routing, the GDS and the whole sign-off run are the next steps of run r06.
+**Status: not signed off.** The RTL is frozen (see below). The flow has run
+from synthesis through scan stitching, the clock tree and global routing (run
+r06); detailed routing, the GDS and the whole sign-off run have not been
+reached. Detailed routing of the global-routed database was started twice and
+stopped both times (once by the kernel for memory), so no routed database
+exists.
 Setup is met at the slow corner after the clock tree on placement parasitics,
 but hold is not repaired: about 20,000 endpoints miss hold at the fast corner,
 three quarters of them scan links. Checks that need the routed database are
