@@ -193,6 +193,25 @@ five unknown outputs and so fails, as it should.
 ``scripts/vt_mix.py`` counted 2 SLVT cells of 131,950 on a netlist written from
 the placed database (taps and the macros left out).
 
+Hold repair with delay cells
+----------------------------
+
+A trial on ``4_cts.odb`` in a session of its own (both corners, placement
+parasitics, not written back) freed the HB delay cells, which the platform's
+``*xp*`` pattern bars, and repaired hold with no margin::
+
+   [INFO RSZ-0046] Found 20103 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -228.926 | -416067.156 | u_linebuf/u_lb_luma_6/u_macro/wd_in[40]
+       final |     222 |     759 |            0 |    +4.0% | -126.941 | -25299.748 | u_frame_ctrl/state[0]$_DFF_P_/SI
+   [WARNING RSZ-0066] Unable to repair all hold violations.
+   hold repair took 337 s
+
+Setup stayed at -6.6 ps. The total fell from -416 ns to -25 ns in under six
+minutes, where the stock buffers had stalled at -98 ns after 15,800 of them.
+The worst endpoint left is a scan link from a root-gate enable flop, which is
+clocked with its gate 425 ps before the registers around it; such a flop
+should not be followed in its chain by a register of the balanced tree.
+
 What comes next
 ---------------
 
@@ -203,9 +222,12 @@ What comes next
 * A tree with less insertion: the root gates should be reached directly from
   the pin, not as leaves of an H-tree shared with the 86 bank gates on
   ``core_clk``, so that fewer delay buffers are needed to balance it.
-* Hold: the scan links should be ordered within clock leaves once the tree is
-  built, and hold repair given the delay cells. Only then can the routed
-  database be repaired by ECO.
+* Hold: repair with the HB delay cells freed and no margin, as in the trial
+  above, keep the early-clocked enable flops away from balanced-tree
+  neighbours in the chains, and order the scan links within clock leaves once
+  the tree is built. Only then can the routed database be repaired by ECO.
+* Detailed routing needs the machine to itself: about 35 GB at 8 to 10
+  threads, and pin access alone takes 25 minutes.
 
 Power on the clock-tree database
 --------------------------------
