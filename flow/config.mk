@@ -37,12 +37,15 @@ export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_
 	-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired without margin, with the HB delay cells, which the platform bars (flow/post_cts.tcl).
+export HOLD_SLACK_MARGIN      = 0
+export PPF_HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TNS_END_PERCENT        = 100
 
 # Routing
-# Repair after global routing is skipped in this pass, since it would also start the hold repair left open above.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing takes setup and hold again with global-route parasitics, the HB cells freed.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/grt_setup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl

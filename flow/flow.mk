@@ -31,16 +31,18 @@ FLOORPLAN_INPUTS   = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/pins
 PLACE_GP_INPUTS    = flow/check_constraints.tcl
 PLACE_INPUTS       = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
 CTS_INPUTS         = flow/cts_setup.tcl flow/post_cts.tcl
-GRT_INPUTS         = flow/fastroute.tcl
+GRT_INPUTS         = flow/fastroute.tcl flow/grt_setup.tcl
 ROUTE_INPUTS       = flow/fastroute.tcl
+ECO_INPUTS         = flow/eco.tcl
 FINAL_INPUTS       = flow/final_setup.tcl
 CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB      := $(FLOW_RESULTS)/5_1_grt.odb
+DRT_ODB      := $(FLOW_RESULTS)/5_3_fillcell.odb
 ROUTED_ODB   := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS    := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth outline floorplan place-gp place cts grt route final clock-report place-image check-floorplan-gp check-floorplan check-floorplan-final check-floorplan-selftest \
+.PHONY: synth outline floorplan place-gp place cts grt drt route final clock-report place-image check-floorplan-gp check-floorplan check-floorplan-final check-floorplan-selftest \
 	FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -49,6 +51,7 @@ place-gp: $(PLACED_GP_ODB)
 place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
+drt: $(DRT_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_GDS)
 
@@ -99,8 +102,18 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
 # Route in detail and fill
-$(ROUTED_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# Repair what routing left by ECO
+# flow/eco.tcl times the filled routed database with extracted parasitics, or with sign-off's SPEF files when
+# ECO_SPEF_DIR names their folder, repairs setup and hold misses in place and writes 5_route.odb.
+ECO_SPEF_DIR ?=
+$(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
+	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		PPF_ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
 
 # Fill, report and write the GDS
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha

@@ -101,13 +101,17 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
-# Repair setup and legalize
-# Hold is not repaired here. With the tree's 750 to 850 ps of insertion and 5% OCV, some 20,000 endpoints miss hold
-# at the fast corner, three quarters of them scan links, and repair stalled after 15,800 buffers. Hold is left to a
-# later stage on the routed database.
+# Repair setup, then hold, and legalize
+# Hold repair uses the platform's HB delay cells, which its *xp* pattern bars: with plain buffers, repair of the
+# 20,000 endpoints below 0 at the fast corner stalled after 15,800 buffers (run r06), while a trial with the HB cells
+# and no margin brought the total from -416 ns to -25 ns with 759 cells. Hold is repaired without margin here, and
+# again with global-route parasitics after global routing.
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns
