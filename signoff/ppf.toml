@@ -44,9 +44,40 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-flop synchronizer without asynchronous clear in its own domain"
 
-# test_mode replaces each synchronized reset by its pin for scan test
+# The APB reset carried to the core side
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in scan test the reset pins drive the resets directly, through the test_mode bypass of the synchronizers"
+scheme = "reset"
+from = ["u_apb_rst_sync.sync"]
+modes = ["func"]
+reason = "the APB domain's synchronized reset enters a two-flop synchronizer in the core domain (u_cfg_sync.u_sync_apb_rst), which clears the core side of the configuration and event handshakes"
+
+# Handshakes between the register file and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.fetch_req", "u_cfg_sync.fetch_ack", "u_cfg_sync.event_req", "u_cfg_sync.event_ack",
+        "u_cfg_sync.have_set", "u_cfg_sync.pending_set", "u_frame_ctrl.frame_active"]
+modes = ["func"]
+reason = "four-phase request and acknowledge levels of the configuration fetch and of the two event channels, and the level status bits have_set, pending_set and frame_active, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.set_apb"]
+to = ["u_cfg_sync.cfg_set"]
+modes = ["func"]
+reason = "the committed configuration set is held in the APB domain while fetch_ack is high, since a commit waits for the handshake, and the core loads it only once fetch_ack has passed its synchronizer"
+
+# The shift mode has no entry: sign-off searches it for no crossing, since it only shifts the scan chains. In scan
+# test, test_mode replaces each synchronized reset by its pin.
+
+# Constant outputs and unread inputs that the register map gives
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in bits 29 or 31, and the ID value 0x50504631 has them at 0; unlisted bits read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+         "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+         "side_in_data[55]", "side_in_data[56]", "side_in_data[57]", "side_in_data[58]", "side_in_data[59]"]
+reason = "the interface ignores address bits 1:0 and the record's reserved bits 59:55, and no register has a field in write-data bits 15:12 or 31:29"
