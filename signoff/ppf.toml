@@ -3,10 +3,14 @@ include = ["signoff/ppf.limits.toml", "signoff/ppf.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's results; another work folder of the flow is given with -D results=FOLDER
+[vars]
+results = "build/flow/results/asap7/ppf/base"
+
 [files]
-synth = "build/flow/results/asap7/ppf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ppf/base/6_final.odb"
-gds = "build/flow/results/asap7/ppf/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
