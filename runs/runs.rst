@@ -80,3 +80,13 @@ without macros.
      - 0
      - not run
      - 27,136 (142,926 cells)
+   * - `r07 <r07-hold-and-first-route.rst>`_
+     - ``bd18e66`` (flow ``1712dea``)
+     - global routing with repair, stopped in hold repair
+     - 134,096
+     - -119.1
+     - -3,417 (endpoint total after repair)
+     - -311.8 ps before repair at global routing, 7,315 endpoints
+     - 0
+     - not run
+     - 

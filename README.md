@@ -39,8 +39,9 @@ the RTL freeze.
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | +0.16 ps after the clock tree and repair (placement parasitics) | r06, `a72a292` |
-| hold, both corners and modes | no negative slack | not repaired: 19,944 endpoints below 0 at the fast corner, worst -198 ps (tree before repair) | r06, `a72a292` |
+| setup, slow corner, functional mode | no negative slack | -1.7 ps after the clock tree with setup and hold repair (placement parasitics); -119.1 ps after repair at global routing, 63 endpoints, in `u_cdef_filter` | r07, `1712dea` |
+| hold, both corners and modes | no negative slack | repaired after the tree with HB delay cells: 15,336 endpoints (-198 ps) to -166 ps with 5,566 cells (placement parasitics, clock wires at M5 resistance); at global routing 7,315 endpoints below 0, worst -312 ps, before repair | r07, `1712dea` |
+| function and logic sign-off checks on the clock-tree netlist | pass | gatesim 22 of 22, equiv, structure and crossings pass; rtl had not ended after 95 minutes and was stopped | r07, `signoff run --only`, `c5cb484` |
 | setup and hold, signed off | no negative slack | not run: not routed | |
 | clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,925 flops and one of 256; `check-floorplan` passes | r06, `a949b5d` |
