@@ -54,6 +54,42 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain $inst
 }
 
+# Find the root gates' enable flops
+# flow/cts_setup.tcl moves each unit's root clock gate to the clock pin and clocks its enable flop with it, some
+# 400 ps before the balanced registers. A balanced register after such a flop in a chain would miss hold by about
+# that much, so these flops leave the walk and end chain 0, where only scan_out follows them.
+set enable_flops {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_cg_[a-z]+/u_icg$} [$inst getName]] } {
+    continue
+  }
+  set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
+  while { $driver != "NULL" } {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match SDFH* $master] } {
+      lappend enable_flops $cell
+      break
+    }
+    if { ![regexp {^(INV|BUF)} $master] } {
+      break
+    }
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  }
+}
+set enable_flops [lsort -unique $enable_flops]
+if { [llength $enable_flops] == 0 } {
+  utl::error FLW 946 "Found no enable flop of a root clock gate"
+}
+set core_walk {}
+foreach inst [dict get $domains core_clk] {
+  if { [lsearch -exact $enable_flops $inst] < 0 } {
+    lappend core_walk $inst
+  }
+}
+dict set domains core_clk $core_walk
+utl::info FLW 947 "[llength $enable_flops] root gate enable flops end chain 0"
+
 # Order flops along a serpentine
 # Bands run west to east and back, bottom to top. Tcl sorts are stable, so the second sort keeps the order along each band.
 proc serpentine { insts band_height } {
@@ -106,7 +142,7 @@ foreach chain $chains {
   set chain [lreplace $chain $index $index $last]
   lappend fixed_chains $chain
 }
-set chains $fixed_chains
+set chains [lreplace $fixed_chains 0 0 [concat [lindex $fixed_chains 0] $enable_flops]]
 
 # Remove the tie cells on scan_out
 # The RTL ties scan_out low until the chains exist.
