@@ -116,3 +116,19 @@ beside it (its mutant step builds several simulators at once)::
 
 The CI run itself passed (9 passed, 0 failed, 62 minutes). Detailed routing
 was started again with nothing else of size beside it.
+
+In the second attempt memory rose past the first's plateau in the second half
+of the first iteration (34.9 GB at 60%, 40.2 GB at 70%), so a 16 GB swap file
+was added to the machine (outside the checkout) to keep the kernel from
+stopping it again.
+
+Scan order for the enable flops
+-------------------------------
+
+The hold miss that repair left at ``u_frame_ctrl/state[0]/SI`` (-164 ps) is a
+scan link from a root gate's enable flop, which the tree stage clocks with its
+gate some 400 ps before the balanced registers. ``flow/scan_stitch.tcl`` now
+takes the three enable flops out of the walk and ends chain 0 with them. Run in
+a session of its own on r06's globally placed database (not yet through the
+flow): chains of 2,924 to 2,926 flops, ``scripts/check_floorplan.py`` passes,
+and ``make scan-shift`` on a netlist written from it passes 16 of 16 chains.
