@@ -132,3 +132,29 @@ takes the three enable flops out of the walk and ends chain 0 with them. Run in
 a session of its own on r06's globally placed database (not yet through the
 flow): chains of 2,924 to 2,926 flops, ``scripts/check_floorplan.py`` passes,
 and ``make scan-shift`` on a netlist written from it passes 16 of 16 chains.
+
+The second attempt finished pin access in 25 minutes and its first iteration
+in 1 hour 44 minutes, at a peak of 43.4 GB, with 59,778 violations, 61% of them
+on M2::
+
+   [INFO DRT-0199]   Number of violations = 59778.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    517      0    458      0     40      0     27      0
+   EOL                  0   2154      0    446      0    210      0     37      0      3      0      1
+   Metal Spacing      190   1232      0   2859      0    700      0    413      0     43      0     12
+   Recheck            113  14718      0   9265      0   1752      0    437      0    128      0     27
+   Short                0   5342    220   1379     32    443     86    291      6     53      1     32
+   eolKeepOut           0  13305      0   1635      0    982      0    177      0      9      0      3
+   Total wire length = 1087739 um.
+   Total number of vias = 1648362.
+
+It was stopped at the start of the second iteration: with that many
+violations it could not have converged in time for the final stage, the GDS
+and a sign-off run in this session. No routed database exists yet.
+
+Global routing had shown no M2 overflow (30% of M2 used, a quarter of it
+reserved), so the violations come from access to the cell pins on M1 and M2,
+not from the global route. What comes next for detailed routing: more room at
+the pins (cell padding in detailed placement, and a larger share of M2 held
+back from global routing), judged by a detailed route of a part of the
+block before the whole.

@@ -82,11 +82,11 @@ without macros.
      - 27,136 (142,926 cells)
    * - `r07 <r07-hold-and-first-route.rst>`_
      - ``bd18e66`` (flow ``1712dea``)
-     - global routing with repair, stopped in hold repair
+     - global routing with repair, stopped in hold repair; detailed routing of r06's database stopped after its first iteration
      - 134,096
      - -119.1
      - -3,417 (endpoint total after repair)
      - -311.8 ps before repair at global routing, 7,315 endpoints
      - 0
-     - not run
+     - 59,778 after the first iteration (r06's database)
      - 

@@ -42,7 +42,7 @@ the RTL freeze.
 | setup, slow corner, functional mode | no negative slack | -1.7 ps after the clock tree with setup and hold repair (placement parasitics); -119.1 ps after repair at global routing, 63 endpoints, in `u_cdef_filter` | r07, `1712dea` |
 | hold, both corners and modes | no negative slack | repaired after the tree with HB delay cells: 15,336 endpoints (-198 ps) to -166 ps with 5,566 cells (placement parasitics, clock wires at M5 resistance); at global routing 7,315 endpoints below 0, worst -312 ps, before repair | r07, `1712dea` |
 | function and logic sign-off checks on the clock-tree netlist | pass | gatesim 22 of 22, equiv, structure and crossings pass; rtl had not ended after 95 minutes and was stopped | r07, `signoff run --only`, `c5cb484` |
-| setup and hold, signed off | no negative slack | not run: not routed | |
+| setup and hold, signed off | no negative slack | not run: not routed; detailed routing of r06's database ended its first iteration with 59,778 violations, 61% on M2, and was stopped | r07 |
 | clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,925 flops and one of 256; `check-floorplan` passes | r06, `a949b5d` |
 | scan shift simulation | every chain | 16 of 16 chains shift on the placed and the clock-tree netlists | `make scan-shift`, r06 |
