@@ -158,3 +158,22 @@ not from the global route. What comes next for detailed routing: more room at
 the pins (cell padding in detailed placement, and a larger share of M2 held
 back from global routing), judged by a detailed route of a part of the
 block before the whole.
+
+What comes next
+---------------
+
+* Detailed routing is the stage that decides the schedule: 25 minutes of pin
+  access, then at least 1 hour 44 minutes for the first iteration at 8
+  threads and 31 to 43 GB. It needs the machine to itself (a swap file as a
+  guard) and an early start in a session.
+* Room at the pins, judged by the first 20 to 30% of the first iteration
+  (which show 8,000 to 11,000 violations on this placement) before a whole
+  route is started.
+* The tree's wire estimate: with the leaf nets routed on M2 and M3, the tree
+  is estimated with the signal wire values, so that the hold repair after the
+  tree sees the skew that routing gives.
+* The RTL changes that the reports call for (the directional filter's
+  position update, and ``fetch_req`` while the APB reset crosses to the core),
+  then synthesis and placement again with the scan order above.
+* The whole sign-off run: its ``rtl`` check alone ran past 95 minutes at 19 GB
+  on the tree netlist, so it is started as soon as the GDS exists.
