@@ -90,3 +90,13 @@ without macros.
      - 0
      - 59,778 after the first iteration (r06's database)
      - 
+   * - `r08 <r08-tree-wire-estimate.rst>`_
+     - ``bd18e66`` (flow ``4e27be0``, tree estimate changed in the work tree, not kept)
+     - global routing without repair
+     - 134,096
+     - -987.2
+     - -225,911
+     - -268.1 ps, 7,159 endpoints at the fast corner
+     - 0
+     - not run
+     - 
