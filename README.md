@@ -69,8 +69,8 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement with
 the scan chains, `signoff run --early` on that database,
 `scripts/check_floorplan.py` on it (floorplan and scan rules), and the
 self-tests of the floorplan, scan-rule, feed-point and Vt checks, and ends with
-a line `N passed, M failed`. It takes about an hour (58 minutes on the build
-machine), most of it synthesis, placement and the mutants.
+a line `N passed, M failed`. It takes about an hour (62 minutes on the build
+machine, run of `7a9e4f9`), most of it synthesis, placement and the mutants.
 
 Other targets:
 
