@@ -29,6 +29,10 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_constraints.tcl
 export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/check_place_db.tcl
+# One free site each side of every cell in each legalization (placement, clock tree, global routing). Detailed
+# routing of r06's database ended its first iteration with 59,778 violations, 61% of them on M2 at cell pins, while
+# global routing used 30% of M2: the pins of abutting cells crowd M2, and a gap between cells gives them room.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Clock tree and repair
 # The tree is built from BUFx12f at the root and BUFx4 to BUFx12f below, with levels balanced across the clock gates.

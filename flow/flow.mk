@@ -7,9 +7,10 @@ FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/ppf/base
 PLACED_GP_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
 FLOW_CORES   ?= 8
-# Detailed routing took 34 GB at 10 threads on this block and was stopped by the kernel for memory. Both counts are
-# fixed, since results depend on them.
-FLOW_ROUTE_CORES ?= 8
+# Detailed routing took 34 GB at 10 threads on this block and was stopped by the kernel for memory while another
+# job ran beside it, and 43 GB at 8 threads alone. It runs alone, at 12 threads. Both counts are fixed, since
+# results depend on them.
+FLOW_ROUTE_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. Clock gates are freed, and
 # DFFHQx4 stays barred because it has no scan twin.
