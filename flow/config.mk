@@ -47,9 +47,15 @@ export PPF_HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 export TNS_END_PERCENT        = 100
 
 # Routing
-# Repair after global routing takes setup and hold again with global-route parasitics, the HB cells freed.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair after global routing. On r07's database it took 12 minutes for slew and load, about 40 for setup
+# (-319 ps to -119 ps), and hold had gone from -458 ns to -356 ns after 170 iterations when it was stopped. The
+# repair of what routing leaves is the ECO stage's (flow/eco.tcl). flow/grt_setup.tcl keeps the HB cells free for
+# when it is on.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/grt_setup.tcl
+# Detailed routing stops after 20 iterations, so that it ends in a working day; what it leaves stands as routing
+# violations in the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl

@@ -4,6 +4,7 @@
 # corner, when PPF_ECO_SPEF_DIR names their folder), and, where setup or hold misses remain, repairs them in place:
 # fillers out, incremental global routing around the repair, wires of every net whose pins changed destroyed, the
 # detailed router run again on them, fillers back. Writes 5_route.odb and 5_route.sdc, the inputs of the final stage.
+# With PPF_ECO_REPAIR = 0 it only times and reports, and passes the routed database on unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -71,6 +72,12 @@ ppf_report "before repair"
 
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
+if { $::env(PPF_ECO_REPAIR) == 0 } {
+  utl::info FLW 975 "Repair is off (ECO_REPAIR = 0): the routed database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 if { $setup_worst >= 0 && $hold_worst >= 0 } {
   utl::info FLW 971 "No setup or hold miss: the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -33,7 +33,7 @@ PLACE_GP_INPUTS    = flow/check_constraints.tcl
 PLACE_INPUTS       = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
 CTS_INPUTS         = flow/cts_setup.tcl flow/post_cts.tcl
 GRT_INPUTS         = flow/fastroute.tcl flow/grt_setup.tcl
-ROUTE_INPUTS       = flow/fastroute.tcl
+ROUTE_INPUTS       = flow/fastroute.tcl flow/config.mk
 ECO_INPUTS         = flow/eco.tcl
 FINAL_INPUTS       = flow/final_setup.tcl
 CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
@@ -109,11 +109,19 @@ $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 # Repair what routing left by ECO
 # flow/eco.tcl times the filled routed database with extracted parasitics, or with sign-off's SPEF files when
 # ECO_SPEF_DIR names their folder, repairs setup and hold misses in place and writes 5_route.odb.
+# The repair is off by default (ECO_REPAIR = 0): it runs the detailed router again over the whole block, which
+# takes about an hour here, so the stage then only times the routed database and passes it on. ECO_REPAIR is in
+# the stage's stamp, so that a change of it redoes the stage.
 ECO_SPEF_DIR ?=
+ECO_REPAIR   ?= 0
+ECO_INPUTS   += $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
+$(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR):
+	@mkdir -p $(FLOW_STAMPS) && touch $@
 $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
 	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		PPF_ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+		PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
 
 # Fill, report and write the GDS
