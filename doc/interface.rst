@@ -400,8 +400,11 @@ While the APB domain is in reset, ``apb_pready`` and ``apb_irq`` are low. An
 access that is under way when the reset ends completes normally in the access
 phase that follows, one wait state later. An
 APB reset alone returns the registers and counters to their reset values. The
-core finishes the frame that it holds with the set that it has, then applies
-the reset values (``ENABLE`` = 0) and accepts no further frame until a new set
-is committed.
+core side also synchronizes ``apb_rst_n`` itself, so it treats the APB domain
+as in reset two or three ``core_clk`` edges after the pin falls, some 20 ns
+before that domain's own synchronizer acts. It keeps doing so until the release
+of that domain's reset has crossed to it. The core finishes the frame that it
+holds with the set that it has, then applies the reset values (``ENABLE`` = 0)
+and accepts no further frame until a new set is committed.
 
 ``test_mode`` replaces each synchronized reset by its pin, for scan test.

@@ -117,6 +117,7 @@ module ppf (
     .cnt_resync      (cnt_resync),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
+    .apb_rst_n       (apb_rst_n),
     .cfg_enable      (cfg_enable),
     .cfg_cdef_en     (cfg_cdef_en),
     .cfg_strips      (cfg_strips),

@@ -14,6 +14,7 @@ module ppf_cfg_sync (
 
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        apb_rst_n,
   output logic        cfg_enable,
   output logic        cfg_cdef_en,
   output logic [8:0]  cfg_strips,
@@ -164,16 +165,30 @@ module ppf_cfg_sync (
     core_rst_q <= core_rst;
 
   logic       apb_rst_core;
+  logic       apb_rst_crossed;
+  logic       apb_rst_n_core;
   logic       pending_core;
   logic       have_set_core;
   logic       fetch_ack_core;
   logic [1:0] event_ack_core;
 
+  // Copy the APB reset to the core
+  // The APB domain's synchronized reset is unknown for two apb_clk edges after
+  // power-up, so a copy of the pin holds the core side in APB reset meanwhile.
+  // The pin enters its synchronizer directly and is inverted behind it.
   ppf_sync u_sync_apb_rst (
     .clk (core_clk),
     .d   (apb_rst),
-    .q   (apb_rst_core)
+    .q   (apb_rst_crossed)
   );
+
+  ppf_sync u_sync_apb_rst_pin (
+    .clk (core_clk),
+    .d   (apb_rst_n),
+    .q   (apb_rst_n_core)
+  );
+
+  assign apb_rst_core = apb_rst_crossed | !apb_rst_n_core;
 
   ppf_sync u_sync_pending (
     .clk (core_clk),

@@ -46,7 +46,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset pin enters a two-flop synchronizer without asynchronous clear in its own domain"
+reason = "each reset pin enters a two-flop synchronizer without asynchronous clear in its own domain, and apb_rst_n enters a second one in the core domain (u_cfg_sync.u_sync_apb_rst_pin)"
 
 # The APB reset carried to the core side
 [[crossing]]
