@@ -230,8 +230,9 @@ module ppf_cdef_filter (
   logic [6:0] first_height;
 
   logic       luma;
-  logic [7:0] row_beats;
-  logic [7:0] rows_last;
+  logic       step_in_row;
+  logic       step_at_last;
+  logic       row_empty;
   logic       consume;
   logic       need_in;
   logic       out_step;
@@ -249,14 +250,24 @@ module ppf_cdef_filter (
   logic       next_last;
   logic [6:0] height_next;
 
+  // Compare a step with the row sizes of its plane
+  // The sequencer registers the result with the step, plane and height that it
+  // describes, so that go and the position update see flags, not the arithmetic.
+  function automatic logic [2:0] row_compares(input logic [7:0] at_step, input logic [1:0] at_plane,
+                                              input logic [6:0] height);
+    logic [7:0] beats;
+    logic [7:0] last;
+    beats = (at_plane == 2'd0) ? {height, 1'b0} : {2'd0, height[6:1]};
+    last = (at_plane == 2'd0) ? {height, 1'b0} + 8'd4 : {2'd0, height[6:1]} + 8'd1;
+    row_compares = {at_step < beats, at_step == last, height == 7'd0};
+  endfunction
+
   assign luma = (plane == 2'd0);
-  assign row_beats = luma ? {row_height, 1'b0} : {2'd0, row_height[6:1]};
-  assign rows_last = luma ? {row_height, 1'b0} + 8'd4 : {2'd0, row_height[6:1]} + 8'd1;
-  assign consume = above | (step < row_beats);
+  assign consume = above | step_in_row;
   assign need_in = consume & (slot != DRAIN);
   assign out_step = (slot != FILL) & (above | (step >= (luma ? 8'd5 : 8'd2)));
-  assign phase_last = above ? (step[2:0] == (luma ? 3'd7 : 3'd1)) : (step == rows_last);
-  assign plane_last = phase_last & (~above | (row_height == 7'd0));
+  assign phase_last = above ? (step[2:0] == (luma ? 3'd7 : 3'd1)) : step_at_last;
+  assign plane_last = phase_last & (~above | row_empty);
   assign slot_end = plane_last & (plane == 2'd2);
 
   assign needs_words = slot_first & (slot != FILL) & ~row_flush;
@@ -295,12 +306,14 @@ module ppf_cdef_filter (
       position <= 8'd0;
       slot_first <= 1'b1;
       row_height <= first_height;
+      {step_in_row, step_at_last, row_empty} <= row_compares(8'd0, 2'd0, first_height);
       row_top <= 1'b1;
       row_flush <= 1'b0;
       row_tap <= {1'b1, first_height[6:3]};
       dir_read_buf <= 1'b0;
     end else if (frame_start && !go) begin
       row_height <= first_height;
+      {step_in_row, step_at_last, row_empty} <= row_compares(step, plane, first_height);
       row_tap <= {1'b1, first_height[6:3]};
     end else if (go) begin
       slot_first <= slot_end;
@@ -309,16 +322,20 @@ module ppf_cdef_filter (
       end
       if (!phase_last) begin
         step <= step + 8'd1;
+        {step_in_row, step_at_last, row_empty} <= row_compares(step + 8'd1, plane, row_height);
       end else if (!plane_last) begin
         above <= 1'b0;
         step <= 8'd0;
+        {step_in_row, step_at_last, row_empty} <= row_compares(8'd0, plane, row_height);
       end else if (!slot_end) begin
         plane <= plane + 2'd1;
         above <= ~row_top;
         step <= 8'd0;
+        {step_in_row, step_at_last, row_empty} <= row_compares(8'd0, plane + 2'd1, row_height);
       end else begin
         plane <= 2'd0;
         step <= 8'd0;
+        {step_in_row, step_at_last, row_empty} <= row_compares(8'd0, 2'd0, row_height);
         position <= 8'd0;
         above <= ~row_top;
         if (prm_pop) begin
@@ -341,6 +358,7 @@ module ppf_cdef_filter (
             strip <= 9'd0;
             sbrow <= sbrow_next;
             row_height <= height_next;
+            {step_in_row, step_at_last, row_empty} <= row_compares(8'd0, 2'd0, height_next);
             row_top <= (sbrow_next == 7'd0);
             row_tap <= {sbrow_next == 7'd0, height_next[6:3]};
             row_flush <= next_flush;
@@ -371,9 +389,9 @@ module ppf_cdef_filter (
   logic [2:0] block_row;
 
   assign rows_phase = (slot != FILL) & ~above;
-  assign load_left = rows_phase & luma & ~step[0] & (step < row_beats);
+  assign load_left = rows_phase & luma & ~step[0] & step_in_row;
   assign shift_row = rows_phase & (~luma | step[0]);
-  assign row_unavailable = (step >= row_beats);
+  assign row_unavailable = ~step_in_row;
   assign first_shift = luma ? (step == 8'd1) : (step == 8'd0);
   assign block_row = luma ? 3'((step - 8'd5) >> 4) : 3'((step - 8'd2) >> 2);
 
