@@ -53,9 +53,6 @@ export TNS_END_PERCENT        = 100
 # when it is on.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/grt_setup.tcl
-# Detailed routing stops after 20 iterations, so that it ends in a working day; what it leaves stands as routing
-# violations in the sign-off run.
-export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/fastroute.tcl

@@ -103,8 +103,18 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
 # Route in detail and fill
+# Each iteration of the detailed router takes over an hour on this block, and the first leaves about 60,000
+# violations (run r09), so the number of iterations is set here (ROUTE_ITERATIONS, part of the stage's stamp).
+# Repair of antennas after detailed routing is off: the platform has no antenna diode (GRT-0246), so it could only
+# route again, and sign-off's antenna check judges the routed wires.
+ROUTE_ITERATIONS ?= 1
+ROUTE_INPUTS     += $(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS)
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS)
+$(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS):
+	@mkdir -p $(FLOW_STAMPS) && touch $@
 $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+		do-5_2_route do-5_3_fillcell
 
 # Repair what routing left by ECO
 # flow/eco.tcl times the filled routed database with extracted parasitics, or with sign-off's SPEF files when
