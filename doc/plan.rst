@@ -589,6 +589,11 @@ failing test, and its commit gives that reason. A change of the netlist by more
 than about 5% of cell area would move utilization outside the floorplan check's
 tolerance, and the outline is then derived again with ``make outline``.
 
+Since the freeze, ``fe9a20e`` adds a core-side synchronizer of the APB reset
+pin to ``u_cfg_sync`` (four-state simulation), and ``5286efc`` registers the
+row compares of the ``u_cdef_filter`` sequencer (setup after global routing).
+Neither changes the outline.
+
 Timing budget
 -------------
 

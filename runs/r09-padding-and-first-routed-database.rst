@@ -1,0 +1,77 @@
+r09: cell padding, and the first routed database
+=================================================
+
+The flow at ``240a3f9`` from a clean build folder: the RTL of ``bd18e66``, one
+free site each side of every cell in every legalization
+(``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``), half of M2 reserved in global
+routing, no repair after global routing, and detailed routing alone at 12
+threads. Detailed routing ran with ``make drt DETAILED_ROUTE_END_ITERATION=1
+SKIP_ANTENNA_REPAIR_POST_DRT=1``, which ``flow/flow.mk`` now sets itself
+(``ac13b29``). Other stages ran at 8 threads.
+
+Placement
+---------
+
+::
+
+   [INFO FLW-0944] Scan: 44118 flops in 16 chains, core chains of 2926 to 2924, spread 2, apb chain 256
+   slow: setup WNS -17.4 ps, TNS -69.5 ps
+   utilization 53.9% (cells and macros over the core), cell density 39.6% of the core outside macros
+
+Legalization with the padding moved cells by 0.4 um on average and 19.5 um at
+most. ``make check-floorplan`` passes on the placed database.
+
+Clock tree and repair
+---------------------
+
+``report_clock_skew`` after the tree gives 517.5 ps of setup skew on core_clk
+and 405.6 ps on apb_clk (r07: 502 on core_clk). Repair in the tree's own
+session, both corners, no margin::
+
+   [INFO RSZ-0094] Found 98 endpoints with setup violations.     -298.8 ps -> -0.5 ps
+   [INFO RSZ-0046] Found 14855 endpoints with hold violations.   -196.4 ps, -319.5 ns
+   [INFO RSZ-0032] Inserted 2877 hold buffers.                   -122.8 ps, -33.5 ns left
+
+After legalization: setup -31.6 ps, hold -122.8 ps. The worst hold endpoint
+left is a scan link (``u_frame_ctrl/en_out``), whose flop is clocked from its
+root gate's net.
+
+Global routing
+--------------
+
+Pin access took 7 seconds, against 25 minutes in r06 and r07: with the padding
+every cell sees the same neighbourhood, so the router finds 464 unique
+instances where it had found thousands. Global routing took 7 minutes with no
+overflow (1,469,477 um)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1020263        399809           39.19%             0 /  0 /  0
+   M3             2259220        768790           34.03%             0 /  0 /  0
+   M4             1734100        375035           21.63%             0 /  0 /  0
+   M5             1879347        185757            9.88%             0 /  0 /  0
+   M6             1382913        227474           16.45%             0 /  0 /  0
+   M7             1398671         48284            3.45%             0 /  0 /  0
+
+Antenna check after global routing: 0 net and 0 pin violations. The platform
+has no antenna diode (GRT-0246).
+
+Detailed routing
+----------------
+
+The first iteration took 64 minutes at 12 threads (r07: 1 hour 44 minutes at
+8), peaking at 46.4 GB with the 16 GB swap file as a guard. It ended with
+60,232 violations, as many as r07's 59,778, so the padding did not change the
+count::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    746      0    208      0     30      0     11      0
+   EOL                  0   1723      0    450      0    219      0     16      0      5      0      1
+   Metal Spacing      133   2461      0   4356      0    624      0     77      0     31      0      6
+   Recheck             84  14535      0   9368      0   1840      0    377      0     93      0     19
+   Short                0   4385    212   2320     59    487     25    121      5     64      0     17
+   eolKeepOut           0  12066      0   1774      0   1180      0     84      0     15      0      3
+
+A first attempt set 20 iterations. Its second iteration had reached 10% after
+10 minutes, which puts each iteration at well over an hour, so it was stopped
+and routing was started again with a bound. With ``-droute_end_iter 1`` the
+router runs the first and the second iteration.

@@ -34,6 +34,16 @@ From here on, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. The plan gives the rule in its section on
 the RTL freeze.
 
+Two changes have been made since, each cycle-exact on all eleven bench runs:
+
+| commit | unit | reason |
+|---|---|---|
+| `fe9a20e` | `u_cfg_sync` | the four-state simulation found `pix_in_ready` unknown after reset, because the core's copy of the APB reset is unknown until two `apb_clk` edges after power-up; a second synchronizer takes `apb_rst_n` from its pin |
+| `5286efc` | `u_cdef_filter` | the worst setup paths after global routing (-319 ps before repair, run r07) end on the position update; the row compares are registered with the step |
+
+Run r09 was built from the RTL before them (`240a3f9`), so its figures are of
+that RTL.
+
 ## Targets and results
 
 | target (from the requirements) | limit | result | run, commit |
