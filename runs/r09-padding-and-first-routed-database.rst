@@ -75,3 +75,25 @@ A first attempt set 20 iterations. Its second iteration had reached 10% after
 10 minutes, which puts each iteration at well over an hour, so it was stopped
 and routing was started again with a bound. With ``-droute_end_iter 1`` the
 router runs the first and the second iteration.
+
+The second iteration took 92 minutes and peaked at 47.7 GB. It left 7,785
+violations, an eighth of the first's, 84% of them on M2 and M3 (pin access and
+the lower layers)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+   Corner Spacing       0      1      0      0      0      1      0      0      0      0
+   CutSpcTbl            0      0      0      0    166      0     29      0     10      1
+   EOL                  0    322      0     73      0     38      0      5      0      0
+   Metal Spacing       58    357      0   1239      0    102      0     15      0      0
+   Recheck             50   1384      0    929      0    114      0      2      0      0
+   Short                0    264      6    242      0     63      0      3      0      0
+   eolKeepOut           0   1767      0    340      0    180      0     24      0      0
+
+   Total wire length = 1142446 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+The whole stage took 2 hours 39 minutes. Every net is routed, and the
+database goes on to fill and the final stage with these violations in it. The
+count fell by 87% in one iteration, so the router converges on this block, but
+at about 1.5 hours an iteration it needs more time than a working session
+gives it, or fewer violations to start from.
