@@ -14,15 +14,12 @@ The picture is the database of run r06 after the clock tree (commit
 `a72a292`), cells coloured by unit, clock-tree and top-level cells grey,
 macros dark grey, the northeast keep-out outlined in red.
 
-**Status: not signed off.** The RTL is frozen (see below). The flow has run
-from synthesis through scan stitching, the clock tree and global routing (run
-r06); detailed routing, the GDS and the whole sign-off run have not been
-reached. Detailed routing of the global-routed database was started twice and
-stopped both times (once by the kernel for memory), so no routed database
-exists.
-Setup is met at the slow corner after the clock tree on placement parasitics,
-but hold is not repaired: about 20,000 endpoints miss hold at the fast corner,
-three quarters of them scan links. Checks that need the routed database are
+**Status: not signed off.** The RTL is frozen (see below). Run r09 took the
+block from synthesis through scan stitching, the clock tree, global routing and
+two iterations of detailed routing. Every net is routed, but 7,785 routing
+violations are left, most of them on M2 and M3. The whole sign-off run has not
+been recorded. Hold is repaired after the tree only, with 2,877 delay cells,
+and routing adds no repair yet. Checks that need the routed database are
 listed in `signoff/pending`.
 
 ## RTL freeze
@@ -52,7 +49,8 @@ that RTL.
 | setup, slow corner, functional mode | no negative slack | -1.7 ps after the clock tree with setup and hold repair (placement parasitics); -119.1 ps after repair at global routing, 63 endpoints, in `u_cdef_filter` | r07, `1712dea` |
 | hold, both corners and modes | no negative slack | repaired after the tree with HB delay cells: 15,336 endpoints (-198 ps) to -166 ps with 5,566 cells (placement parasitics, clock wires at M5 resistance); at global routing 7,315 endpoints below 0, worst -312 ps, before repair | r07, `1712dea` |
 | function and logic sign-off checks on the clock-tree netlist | pass | gatesim 22 of 22, equiv, structure and crossings pass; rtl had not ended after 95 minutes and was stopped | r07, `signoff run --only`, `c5cb484` |
-| setup and hold, signed off | no negative slack | not run: not routed; detailed routing of r06's database ended its first iteration with 59,778 violations, 61% on M2, and was stopped | r07 |
+| detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
+| setup and hold, signed off | no negative slack | not run: the whole sign-off run is not recorded | r09 |
 | clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,925 flops and one of 256; `check-floorplan` passes | r06, `a949b5d` |
 | scan shift simulation | every chain | 16 of 16 chains shift on the placed and the clock-tree netlists | `make scan-shift`, r06 |
