@@ -97,3 +97,49 @@ database goes on to fill and the final stage with these violations in it. The
 count fell by 87% in one iteration, so the router converges on this block, but
 at about 1.5 hours an iteration it needs more time than a working session
 gives it, or fewer violations to start from.
+
+The router's report places the violations all over the logic, with the
+densest groups in the channels between the SRAM columns, where every macro pin
+sits on the west edge, and in the west half (the vertical pass, the
+horizontal pass and the unpacker). Counts in 36 x 24 um bins, north at the
+top::
+
+      0    14     3     0    31    52    40    23     0     0
+     56   113   111    54   151    83    36    49     0     0
+    163   235   160    76    78    68    48    77    89    72
+    148   153    80    18   147     9    12    80   145   111
+     72   173    39    25    24    26   170   155   105    64
+    141   276    45    39    46   169   124   127   137    35
+    138   143    45    41    49    76    92   119    96    37
+    202   213    41    38    49   168   147   196    67    54
+    376   148    18     5    28     1    36    68    71    44
+     34     0     4    24    33     0    10    39    27    31
+
+``runs/route.png`` is the flow's own picture of the routed database, with the
+violations drawn as crosses.
+
+Timing of the routed database
+-----------------------------
+
+``flow/eco.tcl`` with repair off (``ECO_REPAIR = 0``) read the filled
+database, extracted parasitics with the platform's rules and timed both
+corners in one session::
+
+   ECO timing, before repair
+     slow setup WNS -57.5 ps, hold WNS -244.6 ps
+     fast setup WNS 245.1 ps, hold WNS -157.9 ps
+   tns max -400.37
+
+Setup is far better than the global-route estimates of r07 and r08 (-319 and
+-987 ps before repair): extracted wires are shorter and less resistive than
+the guides' estimate. Hold is still missed at both corners, since nothing was
+repaired after the tree.
+
+Final stage and GDS
+-------------------
+
+``make final`` wrote ``6_final.odb``, ``6_final.v``, ``6_final.spef`` and
+``6_final.gds`` (226 MB; the SRAMs are abstracts, ``GDS_ALLOW_EMPTY``). Its own
+report gives 114 mW and a worst drop of 5.16% on VDD and 5.51% on VSS at the
+slow corner. That figure is the flow's vectorless estimate with its own
+sources, not the drop check, which feeds each rail at its bumps.
