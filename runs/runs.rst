@@ -100,3 +100,13 @@ without macros.
      - 0
      - not run
      - 
+   * - `r09 <r09-padding-and-first-routed-database.rst>`_
+     - ``bd18e66`` (flow ``240a3f9``)
+     - GDS, two detailed-routing iterations
+     - 134,096
+     - -57.5 (extracted)
+     - -400 (both corners)
+     - -244.6 ps at the slow corner, -157.9 ps at the fast one (extracted)
+     - 0
+     - 7,785 (router's count)
+     - 

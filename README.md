@@ -8,11 +8,12 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Layout after the clock tree](runs/cts.png)
+![Routed layout](runs/route.png)
 
-The picture is the database of run r06 after the clock tree (commit
-`a72a292`), cells coloured by unit, clock-tree and top-level cells grey,
-macros dark grey, the northeast keep-out outlined in red.
+The picture is the flow's own view of the routed database of run r09 (flow at
+`240a3f9`, RTL of `bd18e66`), with the 7,785 routing violations that two
+iterations of detailed routing left drawn as white crosses. The SRAM columns
+stand in the middle, each channel between them carrying the macros' pins.
 
 **Status: not signed off.** The RTL is frozen (see below). Run r09 took the
 block from synthesis through scan stitching, the clock tree, global routing and
@@ -46,16 +47,16 @@ that RTL.
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | -1.7 ps after the clock tree with setup and hold repair (placement parasitics); -119.1 ps after repair at global routing, 63 endpoints, in `u_cdef_filter` | r07, `1712dea` |
-| hold, both corners and modes | no negative slack | repaired after the tree with HB delay cells: 15,336 endpoints (-198 ps) to -166 ps with 5,566 cells (placement parasitics, clock wires at M5 resistance); at global routing 7,315 endpoints below 0, worst -312 ps, before repair | r07, `1712dea` |
+| setup, slow corner, functional mode | no negative slack | -57.5 ps on the routed database with extracted parasitics (own timing in `flow/eco.tcl`, both corners, no repair after the tree's) | r09, `240a3f9` |
+| hold, both corners and modes | no negative slack | -244.6 ps at the slow corner and -157.9 ps at the fast one on the routed database (extracted parasitics); after the tree's repair with 2,877 HB delay cells, -122.8 ps and -33.5 ns were left at placement parasitics | r09, `240a3f9` |
 | function and logic sign-off checks on the clock-tree netlist | pass | gatesim 22 of 22, equiv, structure and crossings pass; rtl had not ended after 95 minutes and was stopped | r07, `signoff run --only`, `c5cb484` |
 | detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
 | setup and hold, signed off | no negative slack | not run: the whole sign-off run is not recorded | r09 |
 | clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,925 flops and one of 256; `check-floorplan` passes | r06, `a949b5d` |
-| scan shift simulation | every chain | 16 of 16 chains shift on the placed and the clock-tree netlists | `make scan-shift`, r06 |
-| four-state simulation | no control output unknown after reset | 1 of 23 outputs unknown (`pix_in_ready`) | `make four-state`, r06 |
-| SLVT share | at most 28% of cells | 2 of 131,950 cells (placed netlist) | `scripts/vt_mix.py`, r06 |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,926 flops and one of 256; `check-floorplan` passes on the placed database | r09, `240a3f9` |
+| scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, 44,118 of 44,118 scan flops on chains | `make scan-shift`, r09 |
+| four-state simulation | no control output unknown after reset | routed netlist of r09 (RTL `bd18e66`): 1 of 23 outputs unknown (`pix_in_ready`, 2,995 of 3,041 cycles); synthesized netlist of `5286efc`, with the `u_cfg_sync` fix: 23 of 23 known | `make four-state`, r09 and `5286efc` |
+| SLVT share | at most 28% of cells | 1,501 of 156,237 cells (0.96%) on the routed netlist | `scripts/vt_mix.py`, r09 |
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 134,096 synthesized | r05, `ac8b434` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 53.9% placed | r05, `ac8b434` |
 | static IR drop | 3% at 1.25 x full load (2.4% at full load) | not run: not routed | |
