@@ -49,7 +49,7 @@ that RTL.
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
 | setup, slow corner, functional mode | no negative slack | -57.5 ps on the routed database with extracted parasitics (own timing in `flow/eco.tcl`, both corners, no repair after the tree's) | r09, `240a3f9` |
 | hold, both corners and modes | no negative slack | -244.6 ps at the slow corner and -157.9 ps at the fast one on the routed database (extracted parasitics); after the tree's repair with 2,877 HB delay cells, -122.8 ps and -33.5 ns were left at placement parasitics | r09, `240a3f9` |
-| function and logic sign-off checks on the clock-tree netlist | pass | gatesim 22 of 22, equiv, structure and crossings pass; rtl had not ended after 95 minutes and was stopped | r07, `signoff run --only`, `c5cb484` |
+| sign-off checks in r09's whole run | pass | passed on r09's routed database and netlist: lock, size, design, bench, coverage, mutants, gatesim, equiv, structure, placement, macros, grid, antenna; drc open (see `signoff/pending`); the rest had not given a verdict when recorded | r09, `signoff run`, `240a3f9` |
 | detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
 | setup and hold, signed off | no negative slack | not run: the whole sign-off run is not recorded | r09 |
 | clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
@@ -59,12 +59,12 @@ that RTL.
 | SLVT share | at most 28% of cells | 1,501 of 156,237 cells (0.96%) on the routed netlist | `scripts/vt_mix.py`, r09 |
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 134,096 synthesized | r05, `ac8b434` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 53.9% placed | r05, `ac8b434` |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | not run: not routed | |
-| idle standard-cell power | at most 15% of full load | 4.36% (2.29 of 52.38 mW) on the clock-tree database with placement parasitics; not yet routed | r06, `make power` |
-| partial-load standard-cell power | at most 45% of full load | 25.94% (13.59 of 52.38 mW), same database | r06, `make power` |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | not judged: the whole sign-off run of r09 had not reached the drop check when recorded; the flow's own vectorless estimate (slow corner, its own sources) gives 5.16% on VDD | r09 |
+| idle standard-cell power | at most 15% of full load | 4.56% (2.59 of 56.68 mW) on the routed database with its SPEF, typical corner | r09, `make power` |
+| partial-load standard-cell power | at most 45% of full load | 26.79% (15.19 of 56.68 mW), same database | r09, `make power` |
 | bench on the RTL | every run passes | 11 of 11 | `signoff --only bench`, `8503cfc` |
 | coverage | 90% of lines and branches | passed, in CI from the freeze on | `signoff --only coverage`, `a949b5d` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20, passed | `signoff --only mutants`, `b79e6c5` |
+| mutants | 85% of 30, 70% of 20 in control | passed in r09's whole run and in the clean-clone CI run of `dfdb449` (26 of 30 and 18 of 20 on `5286efc`) | r09, CI |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r05, `ac8b434` |
 
 ## Using it
@@ -78,8 +78,8 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement with
 the scan chains, `signoff run --early` on that database,
 `scripts/check_floorplan.py` on it (floorplan and scan rules), and the
 self-tests of the floorplan, scan-rule, feed-point and Vt checks, and ends with
-a line `N passed, M failed`. It takes about an hour (62 minutes on the build
-machine, run of `7a9e4f9`), most of it synthesis, placement and the mutants.
+a line `N passed, M failed`. It takes about an hour and a quarter (73 minutes on the build
+machine, clean clone of `dfdb449`), most of it synthesis, placement and the mutants.
 
 Other targets:
 
