@@ -143,3 +143,75 @@ Final stage and GDS
 report gives 114 mW and a worst drop of 5.16% on VDD and 5.51% on VSS at the
 slow corner. That figure is the flow's vectorless estimate with its own
 sources, not the drop check, which feeds each rail at its bumps.
+
+Checks of the project's own on the routed database
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift`` (Verilator, routed netlist)
+     - 16 of 16 chains shift, 44,118 of 44,118 scan flops on chains
+   * - ``make four-state`` (Icarus, routed netlist)
+     - fails: ``pix_in_ready`` unknown in 2,995 of 3,041 core cycles, the
+       other 22 outputs known. This is the RTL of ``bd18e66``; the same
+       simulation of the synthesized netlist of ``5286efc``, which holds the
+       ``u_cfg_sync`` change, keeps all 23 outputs known.
+   * - ``scripts/vt_mix.py`` (routed netlist)
+     - 1,501 SLVT of 156,237 cells (0.96%)
+   * - ``make power`` (SPEF, typical corner, activity from the bench's runs on
+       the routed netlist, 100% annotated; 55 minutes)
+     - idle 2.585 mW, 4.56% of full load (56.678 mW); partial load 15.186 mW,
+       26.79%. SRAM figures, estimates from the typical-only abstract: 4.5,
+       39.5 and 39.5 mW.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/ppf.toml --record`` started on the final database as
+soon as the GDS existed, from a checkout of ``240a3f9`` (the RTL that r09 was
+built from). These lines had come when the run was recorded here::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  antenna      0 of 1 items passed, 84 s
+           fail pending/*: nothing fails under the pending row ppf:antenna: remove the row
+           note: the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  bench        15 of 15 items passed, 120 s
+   FAIL  structure    7 of 8 items passed, 142 s     (nothing fails under the pending row)
+   PASS  coverage     3 of 3 items passed, 225 s
+   FAIL  placement    4 of 5 items passed, 353 s     (nothing fails under the pending row)
+   FAIL  equiv        6 of 7 items passed, 408 s     (nothing fails under the pending row)
+   FAIL  grid         7 of 8 items passed, 778 s     (nothing fails under the pending row)
+   FAIL  macros       7 of 8 items passed, 1870 s    (nothing fails under the pending row)
+   FAIL  gatesim      22 of 23 items passed, 2831 s  (nothing fails under the pending row)
+   OPEN  drc          2 of 15 items passed, 3058 s
+           fail gds/wires: 53 wires, vias or pins of the database are missing from the GDS
+           fail rule/V1.M2.EN.2: 41702 of 'enclosure of V1 by M2 on one side : 5nm'
+           fail rule/M3.S.6: 2544 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           fail rule/M2.S.6: 394 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           note: the deck ran on 173 of the die's 864 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3075 s
+
+The FAIL lines are the pending rows of ``240a3f9``, written before routing,
+under which nothing failed, so those checks passed on this database and their
+rows are gone from ``signoff/pending``. The DRC faults come from what detailed
+routing left: V1 enclosed by M2 and corner spacing on M2 and M3 are the
+pin-access violations of the router's own report.
+
+What comes next
+---------------
+
+* Routing: 60,000 violations after the first iteration, with the pins of
+  padded cells, the macro channels and the west logic alike, point at pin
+  access on M2 rather than at crowding. Look at the violations of the first
+  iteration by cell master and pin, and try the router's via-in-pin layers
+  and a lower M3 reserve; give detailed routing a session of its own, at
+  about 1.5 hours an iteration.
+* Hold after routing: the ECO stage's repair (``ECO_REPAIR = 1``) on a
+  database with few routing violations.
+* The whole sign-off run, to its end, on the next pass, which builds the RTL
+  of ``5286efc``.
