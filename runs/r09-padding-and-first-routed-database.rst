@@ -159,6 +159,14 @@ Checks of the project's own on the routed database
        other 22 outputs known. This is the RTL of ``bd18e66``; the same
        simulation of the synthesized netlist of ``5286efc``, which holds the
        ``u_cfg_sync`` change, keeps all 23 outputs known.
+   * - ``make check-floorplan-final``
+     - passes: outline, keep-out, pins, macros, and the 16 chains (2,924 to
+       2,926 flops and 256, 10,797 SI inputs now behind hold buffers)
+   * - ``make clock-report`` on ``6_final`` with its SPEF
+     - core_clk registers: insertion 399.8 to 1,034.7 ps and 634.9 ps of
+       skew at the slow corner, 268.2 to 731.1 ps and 462.9 ps at the fast
+       one; the macros' mean arrival 190.4 ps (slow) after the registers';
+       apb_clk 63.0 ps of skew
    * - ``scripts/vt_mix.py`` (routed netlist)
      - 1,501 SLVT of 156,237 cells (0.96%)
    * - ``make power`` (SPEF, typical corner, activity from the bench's runs on

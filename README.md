@@ -52,7 +52,7 @@ that RTL.
 | sign-off checks in r09's whole run | pass | passed on r09's routed database and netlist: lock, size, design, bench, coverage, mutants, gatesim, equiv, structure, placement, macros, grid, antenna; drc open (see `signoff/pending`); the rest had not given a verdict when recorded | r09, `signoff run`, `240a3f9` |
 | detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
 | setup and hold, signed off | no negative slack | not run: the whole sign-off run is not recorded | r09 |
-| clock skew at the registers, core_clk | (own measure) | 495 ps slow, 310 ps fast, insertion up to 886 ps | r06, `make clock-report`, `a72a292` |
+| clock skew at the registers, core_clk | (own measure) | 634.9 ps slow, 462.9 ps fast, insertion up to 1,034.7 ps; the macros' mean arrival 190.4 ps after the registers'; apb_clk 63.0 ps (routed database with its SPEF) | r09, `make clock-report`, `240a3f9` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,926 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r09, `240a3f9` |
 | scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, 44,118 of 44,118 scan flops on chains | `make scan-shift`, r09 |
 | four-state simulation | no control output unknown after reset | routed netlist of r09 (RTL `bd18e66`): 1 of 23 outputs unknown (`pix_in_ready`, 2,995 of 3,041 cycles); synthesized netlist of `5286efc`, with the `u_cfg_sync` fix: 23 of 23 known | `make four-state`, r09 and `5286efc` |
