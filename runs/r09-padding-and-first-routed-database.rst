@@ -203,6 +203,9 @@ built from). These lines had come when the run was recorded here::
            fail rule/M2.S.6: 394 of 'Min. corner-to-corner spacing between two M2 : 20nm'
            note: the deck ran on 173 of the die's 864 windows; --seed draws others
    PASS  mutants      2 of 2 items passed, 3075 s
+   FAIL  crossings    6 of 7 items passed, 4354 s    (nothing fails under the pending row)
+   FAIL  power        4 of 5 items passed, 4564 s    (nothing fails under the pending row)
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
 The FAIL lines are the pending rows of ``240a3f9``, written before routing,
 under which nothing failed, so those checks passed on this database and their
