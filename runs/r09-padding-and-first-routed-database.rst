@@ -207,6 +207,21 @@ built from). These lines had come when the run was recorded here::
    FAIL  power        4 of 5 items passed, 4564 s    (nothing fails under the pending row)
            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
+Later lines::
+
+   FAIL  parasitics   3 of 4 items passed, 6104 s    (nothing fails under the pending row)
+   FAIL  corners      11 of 12 items passed, 6124 s  (nothing fails under the pending row)
+   OPEN  slack        25 of 36 items passed, 6127 s
+           fail setup/func/SS: -0.26821 ns, u_cdef_filter/row_tap[3]$_DFFE_PP_/QN to u_cdef_filter/s1_consume$_DFFE_PP_/D; 476 of 90374 endpoints miss
+           fail hold/func/FF: -0.27874 ns, u_dbk_horz/queue_data[1][37]$_DFFE_PP_/QN to u_linebuf/lm_wdata_even[19]$_DFFE_PP_/SI; 7840 of 90360 endpoints miss
+           fail setup/shift/SS: -3.4171 ns, apb_rst_n to u_cfg_sync/u_sync_apb_rst/meta$_DFF_P_/D; 1 of 90372 endpoints miss
+   electrical: fail slew/func/TT: 441 pins over; worst clone_1_u_cg_out/u_icg/SE 1.35 ns (at most 0.32)
+
+Sign-off's setup at SS (-268 ps) is worse than the flow's own -57.5 ps, and
+the shift-mode miss from ``apb_rst_n`` comes from the shift SDC's input delay
+against the 1 ns bound into the core-side synchronizer; neither was looked
+into further here.
+
 The FAIL lines are the pending rows of ``240a3f9``, written before routing,
 under which nothing failed, so those checks passed on this database and their
 rows are gone from ``signoff/pending``. The DRC faults come from what detailed

@@ -49,9 +49,9 @@ that RTL.
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
 | setup, slow corner, functional mode | no negative slack | -57.5 ps on the routed database with extracted parasitics (own timing in `flow/eco.tcl`, both corners, no repair after the tree's) | r09, `240a3f9` |
 | hold, both corners and modes | no negative slack | -244.6 ps at the slow corner and -157.9 ps at the fast one on the routed database (extracted parasitics); after the tree's repair with 2,877 HB delay cells, -122.8 ps and -33.5 ns were left at placement parasitics | r09, `240a3f9` |
-| sign-off checks in r09's whole run | pass | passed on r09's routed database and netlist: lock, size, design, bench, coverage, mutants, gatesim, equiv, structure, placement, macros, grid, antenna, crossings, power; drc open (see `signoff/pending`); the rest had not given a verdict when recorded | r09, `signoff run`, `240a3f9` |
+| sign-off checks in r09's whole run | pass | passed on r09's routed database and netlist: lock, size, design, bench, coverage, mutants, gatesim, equiv, structure, placement, macros, grid, antenna, crossings, power, parasitics, corners; drc, slack and electrical open (see `signoff/pending`); the rest had not given a verdict when recorded | r09, `signoff run`, `240a3f9` |
 | detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
-| setup and hold, signed off | no negative slack | not run: the whole sign-off run is not recorded | r09 |
+| setup and hold, signed off | no negative slack | setup -268 ps at SS (476 endpoints), hold -279 ps at FF (7,840 endpoints); shift mode: apb_rst_n into u_cfg_sync/u_sync_apb_rst misses setup by 3.4 ns | r09, `signoff run` (slack), `240a3f9` |
 | clock skew at the registers, core_clk | (own measure) | 634.9 ps slow, 462.9 ps fast, insertion up to 1,034.7 ps; the macros' mean arrival 190.4 ps after the registers'; apb_clk 63.0 ps (routed database with its SPEF) | r09, `make clock-report`, `240a3f9` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,926 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r09, `240a3f9` |
 | scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, 44,118 of 44,118 scan flops on chains | `make scan-shift`, r09 |
