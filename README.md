@@ -18,8 +18,8 @@ stand in the middle, each channel between them carrying the macros' pins.
 **Status: not signed off.** The RTL is frozen (see below). Run r09 took the
 block from synthesis through scan stitching, the clock tree, global routing and
 two iterations of detailed routing. Every net is routed, but 7,785 routing
-violations are left, most of them on M2 and M3. The whole sign-off run has not
-been recorded. Hold is repaired after the tree only, with 2,877 delay cells,
+violations are left, most of them on M2 and M3. The whole sign-off run of r09
+had not ended when recorded (see runs/r09). Hold is repaired after the tree only, with 2,877 delay cells,
 and routing adds no repair yet. Checks that need the routed database are
 listed in `signoff/pending`.
 
