@@ -66,6 +66,12 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
+# apb_rst_n, given the APB ports' input delay above, also reaches the core-side synchronizer of the pin
+# (u_cfg_sync.u_sync_apb_rst_pin) and, through the test_mode bypass, core resets. It is asynchronous to core_clk and
+# is held inactive by the tester through the shift, so its paths into core_clk get the crossing bound of one
+# functional core_clk period after that input delay rather than within it.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks core_clk]
+
 # The status path back to apb_clk is bounded and released from hold for the same reasons.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

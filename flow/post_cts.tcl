@@ -101,6 +101,12 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
+# Repair slew and load on the new tree's netlist
+# Nothing repairs slew or load after placement otherwise: r09's routed database had 441 slew misses at the typical
+# corner, the worst 1.35 ns on scan enable pins of the clock gates, and 16 load misses. The margins leave room for
+# routed wires, which the placement estimate does not see.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
 # Repair setup, then hold, and legalize
 # Hold repair uses the platform's HB delay cells, which its *xp* pattern bars: with plain buffers, repair of the
 # 20,000 endpoints below 0 at the fast corner stalled after 15,800 buffers (run r06), while a trial with the HB cells
