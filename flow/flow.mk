@@ -104,10 +104,12 @@ $(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
 
 # Route in detail and fill
 # Each iteration of the detailed router takes over an hour on this block, and the first leaves about 60,000
-# violations (run r09), so the number of iterations is set here (ROUTE_ITERATIONS, part of the stage's stamp).
+# violations (run r09), so the number of iterations is set here (ROUTE_ITERATIONS, part of the stage's stamp):
+# 0 runs the first iteration alone, 1 the first two. The default is 0, so that the GDS and a whole sign-off run
+# fit one working session (run r10); r09's two iterations took 2 hours 39 minutes and left 7,785 violations.
 # Repair of antennas after detailed routing is off: the platform has no antenna diode (GRT-0246), so it could only
 # route again, and sign-off's antenna check judges the routed wires.
-ROUTE_ITERATIONS ?= 1
+ROUTE_ITERATIONS ?= 0
 ROUTE_INPUTS     += $(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS)
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS)
 $(FLOW_STAMPS)/route-iterations-$(ROUTE_ITERATIONS):
