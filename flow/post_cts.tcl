@@ -114,7 +114,20 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # again with global-route parasitics after global routing.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
-repair_timing_helper -hold
+# One call of repair_timing visits each failing endpoint once: in r10 it went through 15,609 endpoints, took the
+# total from -402 ns to -67.6 ns and stopped (RSZ-0066). Further calls continue from there, while each still gains.
+set hold_tns [sta::total_negative_slack_cmd min]
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  repair_timing_helper -hold
+  set new_tns [sta::total_negative_slack_cmd min]
+  utl::info FLW 958 [format "Hold repair pass %d: total %.1f ps, was %.1f ps" $pass [expr { $new_tns * 1e12 }] \
+    [expr { $hold_tns * 1e12 }]]
+  # Stop once nothing fails or a pass gains less than 5% of the total
+  if { $new_tns >= 0 || $new_tns - $hold_tns < 0.05 * abs($hold_tns) } {
+    break
+  }
+  set hold_tns $new_tns
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
