@@ -592,7 +592,8 @@ tolerance, and the outline is then derived again with ``make outline``.
 Since the freeze, ``fe9a20e`` adds a core-side synchronizer of the APB reset
 pin to ``u_cfg_sync`` (four-state simulation), and ``5286efc`` registers the
 row compares of the ``u_cdef_filter`` sequencer (setup after global routing).
-Neither changes the outline.
+Neither changes the outline: run r10, built from ``5286efc``, synthesizes
+134,647 cells and places them at 54.0% utilization in the same outline.
 
 Timing budget
 -------------

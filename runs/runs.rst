@@ -110,3 +110,13 @@ without macros.
      - 0
      - 7,785 (router's count)
      - 
+   * - `r10 <r10-frozen-rtl-routed-and-whole-signoff.rst>`_
+     - ``5286efc`` (flow ``315639e``)
+     - GDS, one detailed-routing iteration, whole sign-off run
+     - 134,647
+     - +34.0 (extracted)
+     - 0 (extracted)
+     - -245.2 ps at the slow corner, -161.1 ps at the fast one (extracted)
+     - 0
+     - 61,274 (router's count)
+     - 29,026 (with taps, final report)

@@ -8,20 +8,21 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Routed layout](runs/route.png)
+![Routed layout](runs/r10-route.png)
 
-The picture is the flow's own view of the routed database of run r09 (flow at
-`240a3f9`, RTL of `bd18e66`), with the 7,785 routing violations that two
-iterations of detailed routing left drawn as white crosses. The SRAM columns
+The picture is the flow's own view of the routed database of run r10 (flow at
+`315639e`, RTL of `5286efc`), with the 61,274 routing violations that one
+iteration of detailed routing left drawn as white crosses. The SRAM columns
 stand in the middle, each channel between them carrying the macros' pins.
 
-**Status: not signed off.** The RTL is frozen (see below). Run r09 took the
-block from synthesis through scan stitching, the clock tree, global routing and
-two iterations of detailed routing. Every net is routed, but 7,785 routing
-violations are left, most of them on M2 and M3. The whole sign-off run of r09
-had not ended when recorded (see runs/r09). Hold is repaired after the tree only, with 2,877 delay cells,
-and routing adds no repair yet. Checks that need the routed database are
-listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see below). Run r10 took the
+frozen RTL from synthesis through scan stitching, the clock tree, global
+routing and one iteration of detailed routing to a GDS, and the whole sign-off
+run on it had not ended when this was written (`runs/r10`). Every net is routed, but
+61,274 routing violations are left, half of them on M2. Setup and hold miss at
+sign-off, mostly from about 700 ps of clock skew between gated branches of the
+tree; hold is repaired after the tree only. Every failing check is listed with
+its figure and cause in `signoff/pending`.
 
 ## RTL freeze
 
@@ -39,33 +40,33 @@ Two changes have been made since, each cycle-exact on all eleven bench runs:
 | `fe9a20e` | `u_cfg_sync` | the four-state simulation found `pix_in_ready` unknown after reset, because the core's copy of the APB reset is unknown until two `apb_clk` edges after power-up; a second synchronizer takes `apb_rst_n` from its pin |
 | `5286efc` | `u_cdef_filter` | the worst setup paths after global routing (-319 ps before repair, run r07) end on the position update; the row compares are registered with the step |
 
-Run r09 was built from the RTL before them (`240a3f9`), so its figures are of
-that RTL.
+Run r09 was built from the RTL before them; run r10 from `5286efc`, which
+holds both.
 
 ## Targets and results
 
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | -57.5 ps on the routed database with extracted parasitics (own timing in `flow/eco.tcl`, both corners, no repair after the tree's) | r09, `240a3f9` |
-| hold, both corners and modes | no negative slack | -244.6 ps at the slow corner and -157.9 ps at the fast one on the routed database (extracted parasitics); after the tree's repair with 2,877 HB delay cells, -122.8 ps and -33.5 ns were left at placement parasitics | r09, `240a3f9` |
-| sign-off checks in r09's whole run | pass | passed on r09's routed database and netlist: lock, size, design, bench, coverage, mutants, gatesim, equiv, structure, placement, macros, grid, antenna, crossings, power, parasitics, corners; drc, slack and electrical open (see `signoff/pending`); the rest had not given a verdict when recorded | r09, `signoff run`, `240a3f9` |
-| detailed routing (router's own count) | no violation | 7,785 violations after two iterations (60,232 after the first), 84% on M2 and M3; 0 antenna violations | r09, `240a3f9` |
-| setup and hold, signed off | no negative slack | setup -268 ps at SS (476 endpoints), hold -279 ps at FF (7,840 endpoints); shift mode: apb_rst_n into u_cfg_sync/u_sync_apb_rst misses setup by 3.4 ns | r09, `signoff run` (slack), `240a3f9` |
-| clock skew at the registers, core_clk | (own measure) | 634.9 ps slow, 462.9 ps fast, insertion up to 1,034.7 ps; the macros' mean arrival 190.4 ps after the registers'; apb_clk 63.0 ps (routed database with its SPEF) | r09, `make clock-report`, `240a3f9` |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,926 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r09, `240a3f9` |
-| scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, 44,118 of 44,118 scan flops on chains | `make scan-shift`, r09 |
-| four-state simulation | no control output unknown after reset | routed netlist of r09 (RTL `bd18e66`): 1 of 23 outputs unknown (`pix_in_ready`, 2,995 of 3,041 cycles); synthesized netlist of `5286efc`, with the `u_cfg_sync` fix: 23 of 23 known | `make four-state`, r09 and `5286efc` |
-| SLVT share | at most 28% of cells | 1,501 of 156,237 cells (0.96%) on the routed netlist | `scripts/vt_mix.py`, r09 |
-| cells | about 50,000 planned; sign-off ceiling 150,000 | 134,096 synthesized | r05, `ac8b434` |
-| outline | 3:2 at 54% | 358.452 x 238.950 um, 53.9% placed | r05, `ac8b434` |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | not judged: the whole sign-off run of r09 had not reached the drop check when recorded; the flow's own vectorless estimate (slow corner, its own sources) gives 5.16% on VDD | r09 |
-| idle standard-cell power | at most 15% of full load | 4.56% (2.59 of 56.68 mW) on the routed database with its SPEF, typical corner | r09, `make power` |
-| partial-load standard-cell power | at most 45% of full load | 26.79% (15.19 of 56.68 mW), same database | r09, `make power` |
-| bench on the RTL | every run passes | 11 of 11 | `signoff --only bench`, `8503cfc` |
-| coverage | 90% of lines and branches | passed, in CI from the freeze on | `signoff --only coverage`, `a949b5d` |
-| mutants | 85% of 30, 70% of 20 in control | passed in r09's whole run and in the clean-clone CI run of `dfdb449` (26 of 30 and 18 of 20 on `5286efc`) | r09, CI |
-| constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r05, `ac8b434` |
+| setup, slow corner, functional mode | no negative slack | +34.0 ps on the routed database with extracted parasitics (the flow's own timing in `flow/eco.tcl`, both corners) | r10, `315639e` |
+| hold, both corners and modes | no negative slack | -245.2 ps at the slow corner and -161.1 ps at the fast one on the routed database (extracted parasitics); after the tree's repair with 4,145 HB delay cells, -122.8 ps and -67.6 ns were left at placement parasitics. A second repair pass (`3f13ffc`) brings that total to 0 and the worst to -15.8 ps after legalization, on r10's placed database; not yet routed | r10, `315639e`; trial of `3f13ffc` |
+| sign-off checks, whole run | pass | passed on r10's routed database and netlist: lock, size, design, bench, structure, coverage, equiv, placement, mutants, gatesim, crossings, grid, macros, parasitics, corners, power; sdc, constrained and exceptions pass but for stale pending rows; lvs, drc, electrical, slack, ir and clocks open (see `signoff/pending`); rtl, routing and record had not given a verdict when recorded | r10, `signoff run --record`, `315639e` |
+| detailed routing (router's own count) | no violation | 61,274 violations after one iteration, half of them on M2 (r09: 7,785 after two) | r10, `315639e` |
+| setup and hold, signed off | no negative slack | setup -387 ps at SS (1,467 endpoints), -73 ps at TT; hold -209 ps at FF (6,678 endpoints) and -203 ps at SS, scan links; the shift mode's setup passes | r10, `signoff run` (slack), `315639e` |
+| clock skew at the registers, core_clk | (own measure) | 706.6 ps slow, 500.2 ps fast, insertion up to 993.0 ps; the macros' mean arrival 183.7 ps after the registers'; apb_clk 94.0 ps (routed database with its SPEF) | r10, `make clock-report`, `315639e` |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,927 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r10, `315639e` |
+| scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, every bit checked | `make scan-shift`, r10 |
+| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, routed netlist | `make four-state`, r10 |
+| SLVT share | at most 28% of cells | 1,123 of 158,531 cells (0.71%) on the routed netlist | `scripts/vt_mix.py`, r10 |
+| cells | about 50,000 planned; sign-off ceiling 150,000 | 134,647 synthesized | r10, `315639e` |
+| outline | 3:2 at 54% | 358.452 x 238.950 um, 54.0% placed | r10, `315639e` |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 2.95% on VDD and 2.93% on VSS at full load, fed at the bumps' 176 and 170 points on the M8 and M9 straps | r10, `signoff run` (ir), `315639e` |
+| idle standard-cell power | at most 15% of full load | 4.94% (2.83 of 57.39 mW) on the routed database with its SPEF, typical corner | r10, `make power` |
+| partial-load standard-cell power | at most 45% of full load | 27.44% (15.75 of 57.39 mW), same database | r10, `make power` |
+| bench on the RTL | every run passes | 11 of 11 | r10's whole run, `315639e` |
+| coverage | 90% of lines and branches | passed, in CI from the freeze on | r10's whole run, `315639e` |
+| mutants | 85% of 30, 70% of 20 in control | passed (26 of 30 and 18 of 20) | r10's whole run, `315639e` |
+| constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r10's placed database, `315639e` |
 
 ## Using it
 
@@ -88,7 +89,7 @@ Other targets:
 | `make bench` | builds the bench with Verilator and runs all eleven runs (about 2 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own tests |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow/`, each redone only when its inputs' content changes; `final` ends with the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow/`, each redone only when its inputs' content changes; `final` ends with the GDS. Detailed routing runs one iteration, or two with `ROUTE_ITERATIONS=1`; `ECO_REPAIR=1` repairs timing on the routed database and routes again |
 | `make outline` | derives `flow/outline.mk` from the synthesized netlist (frozen with the RTL) |
 | `make place-image` | the layout picture of the placed database, or of `IMAGE_ODB` |
 | `make early` | `signoff run --early` on the placed database |
