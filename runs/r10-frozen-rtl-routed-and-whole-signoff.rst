@@ -273,8 +273,24 @@ of the pending rows left out::
            fail pending/*: nothing fails under the pending row ppf:sdc: remove the row
            note: the design's flow.sdc names constraints/ppf_flow.sdc, which the main [[mode]] does not list
 
-These are the lines of the first 2 hours 40 minutes; rtl, routing and record
-had not given a verdict when this was written.
+Later, after 2 hours 50 minutes::
+
+   OPEN  rtl          3 of 6 items passed, 10169 s
+           fail outputs: 2 of 79 outputs differ from the RTL: apb_prdata[29], apb_prdata[31]
+           fail registers: 14222 of 30637 registers' next states differ from the RTL: u_cdef_dir.lane_a[1][22], ...
+           fail macros: 76 of 1946 macro inputs differ from the RTL: u_side_unpack.u_lb_side.u_macro/wd_in[31], ...
+           note: compared only with scan_en = 0, test_mode = 0
+           note: 14451 registers of the RTL have no partner: u_dbk_vert.g_bank[11].beats[7][38], ...
+           note: 13425 registers of the final netlist have no partner: u_cdef_dir.c6[0][11], ...
+
+routing and record had not given a verdict when this was written.
+
+The rtl check's ``points.txt`` lists 13,901 unmatched registers, 321 that
+differ and 6 undecided (``u_cfg_sync.set_apb``). equiv, which compares the
+final netlist with the synthesized one, passes, so the registers lose their
+RTL names in synthesis; the differing next states follow from the unmatched
+registers that feed them. Keeping the flops' names in synthesis, as
+sign-off's help on the check suggests, is the next step there.
 
 sdc, constrained and exceptions fail only on their pending rows, which the run
 read at its start (r09's, written before those checks had a verdict on a
