@@ -283,7 +283,36 @@ Later, after 2 hours 50 minutes::
            note: 14451 registers of the RTL have no partner: u_dbk_vert.g_bank[11].beats[7][38], ...
            note: 13425 registers of the final netlist have no partner: u_cdef_dir.c6[0][11], ...
 
-routing and record had not given a verdict when this was written.
+And at the end, after 3 hours 8 minutes::
+
+   OPEN  routing      4 of 45 items passed, 11264 s
+           fail rules/Corner_Spacing/M3: 10577 in .../routing/violations.txt: ...
+           fail rules/Lef58EolKeepOut/M2: 12564 in .../routing/violations.txt: ...
+           fail rules/Min_Area/M2: 43396 in .../routing/violations.txt: ...
+           fail shorts: 5135 shorts: ...
+           (and 37 more rule counts)
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ppf:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   figures: bench_gsamples_per_s=3.3041 bench_cycles=68093 synth_cells=1.3463e+05 die_area_um2=85652
+     core_area_um2=83090 cell_area_um2=28716 wire_length_um=1.1719e+06 power_mw=136.89 period_ns=1
+     setup_slack_ns=-0.38727 hold_slack_ns=-0.20908 timed_endpoints=1.8094e+05 exceptions=17
+     excepted_endpoints=284 max_delays_ns=6
+   SIGNOFF FAIL ppf (not signed off): 17 passed; failed: sdc, constrained, exceptions, record; open: rtl,
+     routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run wrote ``runs/signoff.csv``, its 15 main figures.
+
+The verdict is SIGNOFF FAIL, and every check that failed failed only on a
+stale pending row: sdc, constrained and exceptions passed on this database
+under rows written before they had a verdict, and record under a row written
+before ``runs/signoff.csv`` existed. Those four rows are gone from
+``signoff/pending``; the eight open checks each have a row with r10's figures.
 
 The rtl check's ``points.txt`` lists 13,901 unmatched registers, 321 that
 differ and 6 undecided (``u_cfg_sync.set_apb``). equiv, which compares the
@@ -292,10 +321,6 @@ RTL names in synthesis; the differing next states follow from the unmatched
 registers that feed them. Keeping the flops' names in synthesis, as
 sign-off's help on the check suggests, is the next step there.
 
-sdc, constrained and exceptions fail only on their pending rows, which the run
-read at its start (r09's, written before those checks had a verdict on a
-routed database): nothing else fails in them, so those rows are gone from
-``signoff/pending``.
 
 What the failures show
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +348,12 @@ What the failures show
   cut on each line end, as the tech LEF's VIA12 does (28 x 18 nm over an
   18 nm cut) where a V2 stands on it with no M2 wire, leaves nothing and is
   flagged. One marker read in the GDS (25.86, 37.03 um) is such a stack. The
-  first five of the 76 database shapes missing from the GDS are M2 pieces.
+  routing check gives the cause: it finds 43,396 M2 minimum-area faults and
+  notes that no wire has a patch, since ``extract_parasitics`` drops the
+  router's patches. ``flow/eco.tcl`` extracted parasitics and then wrote
+  ``5_route.odb``, so the patches that widen such pads were lost before the
+  final stage, in r09 as here. The first five of the 76 database shapes
+  missing from the GDS are M2 pieces.
 * Drop. 2.95% on VDD and 2.93% on VSS at full load against 2.4%, worst in the
   channel between the first two SRAM columns, with 137 mW in the check's
   power.
