@@ -67,17 +67,27 @@ proc ppf_mend_hold { } {
   utl::info FLW 974 "Mended hold with $count HB4 cells"
 }
 
+# Write the routed database before any extraction
+# extract_parasitics drops the router's patches from the wires. r10's database was written after it, and sign-off
+# then found 43,396 M2 minimum-area faults and as many V1 pads without their M2 enclosure. Without repair, the
+# database written here goes on; with repair, the first timing must come from sign-off's SPEF files, since an
+# extraction would strip the patches of nets that the repair does not route again.
+if { $::env(PPF_ECO_REPAIR) == 0 } {
+  utl::info FLW 975 "Repair is off (ECO_REPAIR = 0): the routed database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  ppf_parasitics
+  ppf_report "before repair"
+  exit
+}
+if { ![info exists ::env(PPF_ECO_SPEF_DIR)] || $::env(PPF_ECO_SPEF_DIR) == "" } {
+  utl::error FLW 976 "Repair (ECO_REPAIR = 1) needs ECO_SPEF_DIR: extraction here would strip the router's patches"
+}
 ppf_parasitics
 ppf_report "before repair"
 
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
-if { $::env(PPF_ECO_REPAIR) == 0 } {
-  utl::info FLW 975 "Repair is off (ECO_REPAIR = 0): the routed database goes on unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
 if { $setup_worst >= 0 && $hold_worst >= 0 } {
   utl::info FLW 971 "No setup or hold miss: the routed database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -163,7 +173,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-ppf_parasitics
-ppf_report "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+ppf_parasitics
+ppf_report "after repair"

@@ -18,7 +18,8 @@ stand in the middle, each channel between them carrying the macros' pins.
 **Status: not signed off.** The RTL is frozen (see below). Run r10 took the
 frozen RTL from synthesis through scan stitching, the clock tree, global
 routing and one iteration of detailed routing to a GDS, and the whole sign-off
-run on it ended SIGNOFF FAIL, on stale pending rows alone (`runs/r10`, `runs/signoff.csv`). Every net is routed, but
+run on it ended SIGNOFF FAIL (`runs/r10`, `runs/signoff.csv`): four checks failed only on pending rows written
+before they had a verdict, now removed, and eight are open. Every net is routed, but
 61,274 routing violations are left, half of them on M2. Setup and hold miss at
 sign-off, mostly from about 700 ps of clock skew between gated branches of the
 tree; hold is repaired after the tree only. Every failing check is listed with
