@@ -358,12 +358,43 @@ What the failures show
   channel between the first two SRAM columns, with 137 mW in the check's
   power.
 
+Trials after the run
+--------------------
+
+From r10's placed database, in a separate build folder, at low priority
+beside the sign-off run:
+
+* ``3f13ffc``, hold repair called again while a pass gains 5% or more: the
+  first pass inserted 4,791 HB cells (-405.8 to -68.7 ns), the second 1,372
+  more and brought the total to 0. After legalization, hold -15.8 ps and setup
+  -7.5 ps at placement parasitics. Global routing of it had no overflow
+  (1,544,290 um). It is not routed in detail.
+* The same with ``repair_design`` once more after hold repair: it found
+  nothing to repair at placement parasitics, so the slew and load misses on
+  the HB cells appear only with routed wires. Not kept.
+
+* ``40647ea``, the ECO stage writing the database before it extracts, run
+  on r10's filled routed database with the final stage and GDS after it
+  (``eco.tcl``, ``do-finish`` and ``do-gds`` of the platform's makefile by
+  hand, since ``make`` would redo the tree for ``3f13ffc``): the final DEF
+  now holds 283,213 patch rectangles in its nets, 186,030 of them on M2,
+  where r10's held none, and the DEF grew from 127 to 222 MB. In the new
+  GDS the V1 pad at (25.86, 37.03 um) that the deck flagged has an M2 patch
+  reaching 14 nm past the cut. Timing is unchanged (setup 34.0 ps, hold
+  -245.2 ps at the slow corner). ``signoff run --only drc`` on this GDS was
+  started at the end of the session; its figure is not recorded here.
+
 What comes next
 ---------------
 
-* Route the trial of ``3f13ffc`` (two hold passes after the tree) and repair
-  slew and load once more after hold repair, so that the HB cells before the
-  SRAMs are sized for their wires.
+* Rebuild from ``40647ea``: the ECO stage now writes the routed database
+  before it extracts parasitics, so the router's patches reach the GDS.
+
+* Route the trial of ``3f13ffc`` (two hold passes after the tree); repair
+  slew and load after routing, where the HB cells before the SRAMs show their
+  misses.
+* rtl: keep the flops' names through synthesis, so that the check can pair
+  the registers.
 * The tree: the gated branches' insertion differs by up to 700 ps, which sets
   both the setup and the hold misses. Balance them (the tree builder's
   latency chains already reach 14 delay buffers) or build the gated branches
