@@ -22,10 +22,11 @@ run on it ended SIGNOFF FAIL (`runs/r10`, `runs/signoff.csv`): four checks faile
 before they had a verdict, now removed, and eight are open. Every net is routed, but
 61,274 routing violations are left, half of them on M2. Setup and hold miss at
 sign-off, mostly from about 700 ps of clock skew between gated branches of the
-tree; hold is repaired after the tree only. Most of the deck's V1 enclosure
-faults and the routing check's 43,396 M2 minimum-area faults come from the
-ECO stage, which wrote the database after an extraction that drops the
-router's patches; `40647ea` writes it first (not yet judged by sign-off).
+tree; hold is repaired after the tree only. The routing check's 43,396 M2
+minimum-area faults, and by their count and one marker read in the GDS the
+deck's V1 enclosure faults, come from the ECO stage, which wrote the database
+after an extraction that drops the router's patches; `40647ea` writes it
+first (not yet judged by sign-off).
 Every failing check is listed with its figure and cause in `signoff/pending`.
 
 ## RTL freeze
