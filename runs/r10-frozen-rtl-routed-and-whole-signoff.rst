@@ -381,8 +381,20 @@ beside the sign-off run:
   where r10's held none, and the DEF grew from 127 to 222 MB. In the new
   GDS the V1 pad at (25.86, 37.03 um) that the deck flagged has an M2 patch
   reaching 14 nm past the cut. Timing is unchanged (setup 34.0 ps, hold
-  -245.2 ps at the slow corner). ``signoff run --only drc`` on this GDS was
-  started at the end of the session; its figure is not recorded here.
+  -245.2 ps at the slow corner). ``signoff run --only drc --out
+  build/signoff/drc-r10b`` on this GDS, same 173 windows::
+
+     OPEN  drc          3 of 16 items passed, 1368 s
+     pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+     pass gds/cells: 0 cells differ between the GDS and the database
+     fail rule/M2.S.6: 1    fail rule/M3.S.6: 10   fail rule/M4.AUX.3: 154  fail rule/M4.S.1: 148
+     fail rule/M4.S.2: 141  fail rule/M5.AUX.3: 2  fail rule/M5.S.2: 6      fail rule/M6.AUX.3: 2
+     fail rule/V3.S.1: 8    fail rule/V3.S.2: 15   fail rule/V3.W.1: 7      fail rule/V4.S.1-2-3: 45
+     fail rule/V5.S.1-2-3: 1
+
+  V1.M2.EN.2 (43,008) is gone, and with it most corner spacings on M2 and
+  M3 (582 and 2,978 before) and the 76 shapes missing from the GDS: 540
+  markers in 13 rules are left, most of them M4 bends and spacings.
 
 What comes next
 ---------------

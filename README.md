@@ -26,7 +26,9 @@ tree; hold is repaired after the tree only. The routing check's 43,396 M2
 minimum-area faults, and by their count and one marker read in the GDS the
 deck's V1 enclosure faults, come from the ECO stage, which wrote the database
 after an extraction that drops the router's patches; `40647ea` writes it
-first (not yet judged by sign-off).
+first, and on its GDS of the same routed database `signoff run --only drc`
+leaves 540 markers in 13 rules, most of them on M4, where r10's GDS had over
+50,000.
 Every failing check is listed with its figure and cause in `signoff/pending`.
 
 ## RTL freeze
