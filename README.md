@@ -28,7 +28,7 @@ deck's V1 enclosure faults, come from the ECO stage, which wrote the database
 after an extraction that drops the router's patches; `40647ea` writes it
 first, and on its GDS of the same routed database `signoff run --only drc`
 leaves 540 markers in 13 rules, most of them on M4, where r10's GDS had 47,093
-in 19 rules.
+in 17 rules.
 Every failing check is listed with its figure and cause in `signoff/pending`.
 
 ## RTL freeze
