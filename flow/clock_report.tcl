@@ -6,8 +6,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PPF_CLOCK_STAGE).odb $::env(PPF_CLOCK_STAGE).sdc
 set corner $::env(CORNERS)
 set_propagated_clock [all_clocks]
+source [file dirname [file normalize [info script]]]/clock_ports.tcl
 if { [info exists ::env(PPF_CLOCK_SPEF)] && $::env(PPF_CLOCK_SPEF) != "" } {
+  source [file dirname [file normalize [info script]]]/parasitics.tcl
+  ppf_escape_names
   read_spef $::env(PPF_CLOCK_SPEF)
+  ppf_check_annotation
 } else {
   estimate_parasitics -placement
 }
@@ -55,53 +59,6 @@ proc summarize { label pins } {
   puts [format "%-28s slew worst %.1f ps at %s, %d pins over %.0f ps" $label $worst_slew $worst_pin $over \
     $::slew_limit]
   return [list $first $last $mean $worst_slew $over]
-}
-
-# Find the registers next to the ports
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach direction {INPUT OUTPUT} {
-    set pending {}
-    foreach bterm [$block getBTerms] {
-      if { [$bterm getIoType] == $direction && [$bterm getSigType] == "SIGNAL"
-        && ![regexp {^(scan_|test_mode|core_clk$|apb_clk$)} [$bterm getName]] } {
-        lappend pending [$bterm getNet]
-      }
-    }
-    set visited {}
-    while { [llength $pending] > 0 } {
-      set net [lindex $pending end]
-      set pending [lreplace $pending end end]
-      if { $net == "NULL" || [dict exists $visited $net] } {
-        continue
-      }
-      dict set visited $net 1
-      foreach iterm [$net getITerms] {
-        if { $direction == "INPUT" && ![$iterm isInputSignal] } {
-          continue
-        }
-        if { $direction == "OUTPUT" && ![$iterm isOutputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if { [string match SDFH* [$master getName]] } {
-          dict set found [$inst getName] 1
-          continue
-        }
-        if { [$master isBlock] || [string match ICG* [$master getName]] } {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { ($direction == "INPUT" && [$other isOutputSignal]) || ($direction == "OUTPUT" && [$other isInputSignal]) } {
-            lappend pending [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
 }
 
 set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]

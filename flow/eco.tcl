@@ -7,7 +7,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/parasitics.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 ppf_escape_names
@@ -15,6 +14,22 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(PPF_ECO_SPEF)
 }
 ppf_check_annotation
+
+# Read the constraints again
+# The SDC that each stage writes keeps no set_timing_derate (r12's 5_1_grt.sdc has none), so that file alone times
+# the block without the 5% OCV derates that sign-off applies. The flow's own SDC sets them.
+set ::clock_tree_built 1
+source $::env(PPF_SDC_FILE)
+set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Read the parasitics again
+# The timer keeps the reduced wire models that the SDC's arrival search built, so a load set later in the SDC
+# reaches them only through a new read.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PPF_ECO_SPEF)
+}
 
 proc ppf_report { label } {
   puts "ECO timing, $label"
@@ -60,6 +75,59 @@ proc ppf_mend_hold { } {
   utl::info FLW 974 "Mended hold with $count HB4 cells"
 }
 
+# Pad the clocks of early port registers
+# Sign-off holds every register on a port path within 5% of the period (50 ps on core_clk) of its clock's mean
+# arrival at each corner, and the slow corner spreads widest. A port register whose clock arrives more than 40 ps
+# before the mean gets a buffer in front of its clock pin, one a round, up to four. Late ones are only reported.
+source [file dirname [file normalize [info script]]]/clock_ports.tcl
+proc ppf_pad_port_clocks { } {
+  set port_cells [port_registers]
+  set padded 0
+  foreach clock {core_clk apb_clk} {
+    for { set round 0 } { $round <= 4 } { incr round } {
+      set registers {}
+      foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if { [get_property [get_cells -of_objects $pin] ref_name] != "fakeram_256x128" } {
+          lappend registers $pin
+        }
+      }
+      set total 0.0
+      foreach pin $registers {
+        set total [expr { $total + [get_property $pin arrival_max_rise] }]
+      }
+      set mean [expr { $total / [llength $registers] }]
+      set early {}
+      set late {}
+      foreach pin $registers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if { ![dict exists $port_cells [$inst getName]] } {
+          continue
+        }
+        set offset [expr { [get_property $pin arrival_max_rise] - $mean }]
+        if { $offset < -40.0 } {
+          lappend early [list $pin $inst $offset]
+        } elseif { $offset > 40.0 } {
+          lappend late [list [get_full_name $pin] [format %.1f $offset]]
+        }
+      }
+      utl::info FLW 979 [format "%s round %d: mean %.1f ps, %d port registers over 40 ps early, %d late %s" \
+        $clock $round $mean [llength $early] [llength $late] [lrange [lsort -real -decreasing -index 1 $late] 0 4]]
+      if { [llength $early] == 0 || $round == 4 } {
+        break
+      }
+      foreach item $early {
+        lassign $item pin inst offset
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_port_clock_$padded -net_name eco_port_clock_net_$padded
+        incr padded
+      }
+    }
+  }
+  utl::info FLW 980 "Padded port register clocks with $padded buffers"
+}
+
 ppf_report "before repair"
 
 # Pass the database on unchanged without repair
@@ -93,6 +161,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+ppf_pad_port_clocks
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
 
