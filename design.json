@@ -47,7 +47,8 @@
   "bench": {
     "top": "ppf_tb",
     "files": [
-      "tb/ppf_tb.sv"
+      "tb/ppf_tb.sv",
+      "tb/ppf_checks.sv"
     ],
     "inc": [],
     "data": [

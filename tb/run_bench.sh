@@ -45,10 +45,10 @@ runs = bench.get("plusargs") or ["+test=workload"]
 (build / "runs.txt").write_text("".join(f"{run} +period_ns={period:g}\n" for run in runs))
 EOF
 
-# Build
+# Build with assertions on, since Verilator 5.032 leaves them out without --assert
 echo "building the bench in $build_dir"
 start=$(date +%s.%N)
-if ! verilator --binary --timing -Wno-fatal -j "$jobs" -Mdir "$build_dir/obj" \
+if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" -Mdir "$build_dir/obj" \
         -f "$build_dir/verilator.args" > "$build_dir/logs/build.log" 2>&1; then
   tail -n 30 "$build_dir/logs/build.log"
   echo "bench build failed"
