@@ -163,6 +163,44 @@ and requires exactly the expected rules to fail:
    * - idle window with ``apb_clk`` stopped
      - ``apb_clk`` did not run
 
+Design checks
+-------------
+
+``tb/ppf_checks.sv`` binds two checkers into the RTL. They watch internal
+signals that the scoreboard cannot see, and a failed check stops the run with
+an assertion error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - check
+     - reason
+   * - ``ppf_out``
+     - no beat is pushed into the output queue in the cycle of an abort, or
+       after it until the next frame starts
+     - an aborted frame's data is kept only where it already is, in the
+       output queue and the output register (interface specification,
+       section Realignment)
+   * - ``ppf_linebuf``
+     - a read of strip ``k`` that takes tap rows starts only once the
+       deblocked-row writes of the row above have covered strips ``k`` and
+       ``k+1`` (strip ``k`` alone at the row's last strip)
+     - the deringer's above rows are the deblocked bottom rows of the
+       previous superblock row, and their words are written a group of three
+       strips at a time
+
+The second check takes its own record of the written strips from the write
+jobs, not from the counters that the reader's interlock compares.
+
+The checkers run wherever the testbench is built on the RTL: ``make bench``
+and sign-off's bench and coverage checks. A netlist has no ``ppf_out`` or
+``ppf_linebuf`` instance to bind to, so the gate-level runs, the power runs
+and sign-off's mutants check, which simulates a flattened netlist of each
+mutant, run without them. ``tb/run_bench.sh`` builds with ``--assert``,
+because Verilator 5.032 leaves assertions out without it. Verilator 5.046,
+which sign-off uses, keeps them by default.
+
 Mutant survivors
 ----------------
 
@@ -181,11 +219,12 @@ the RTL with that mutant applied, outside the repository.
      - equivalent, see below
    * - 10
      - ``abort`` dropped from ``u_out.push``
-     - not killed, see below
+     - killed on the RTL by the ``ppf_out`` design check in ``resync``, but
+       still a survivor of sign-off's check, see below
    * - 22
      - ``bw_done_group[5]`` stuck at 1 in the deblocked-row interlock of
        ``u_linebuf`` (``rd_lock_deblocked``)
-     - not killed, see below
+     - equivalent, see below, but still a survivor of sign-off's check
    * - 26
      - ``step_1[0]`` inverted in the upper clip compare of ``f1`` in
        ``ppf_edge_filter``
@@ -197,6 +236,12 @@ the RTL with that mutant applied, outside the repository.
    * - 100
      - ``!send`` stuck at 0 in the ``FRAME_DONE`` backlog of ``u_cfg_sync``
      - killed by ``crowded`` (``FRAME_COUNT`` misses events of the burst)
+
+On commit ``dee2553``, before the design checks were added, the mutants check
+(``signoff run signoff/ppf.toml --only mutants``) caught 26 of 30 mutants over
+all modules and 20 of 20 in control logic, against bars of 85% and 70%, and
+left survivors 9, 10, 22 and 26. It took 1,636 s. The numbers of the draw are
+those of run r10.
 
 Survivor 9 is equivalent. ``row`` is read only where ``pop_row`` is high, by
 the writes of ``prev_strip[row]`` and of the ``s0_*`` registers, and
@@ -221,21 +266,58 @@ confirm it.
 Survivor 10 lets the beat that reaches ``u_out`` in the cycle of the abort
 into the output queue, so one more beat of an aborted frame can reach the
 port. That beat is in order and correct, and the interface specification
-leaves open how many beats of an aborted frame reach the port. A port-level
-test would have to know the queue's fill level at the abort, which the
-testbench cannot see without reaching inside the design. The survivor stays
-open.
+leaves open how many beats of an aborted frame reach the port, so no
+port-level test can fail on it. The ``ppf_out`` design check fails on it in
+``resync`` (at 5,012 ns, when the frame that is one beat short is aborted) and
+passes on the design. Sign-off's mutants check still counts the mutant as a
+survivor, because its flattened netlist has no ``ppf_out`` instance for the
+check to bind to.
 
-Survivor 22 widens the deblocked-row interlock of the line-buffer reader for
-frames narrower than 32 groups (768 samples). A copy of the RTL that counted
-the cycles where the reader waits was run on all twelve runs, one of them with
-a trial frame whose input came at one beat in about four and a half cycles.
-The deblocked-row interlock never held the reader once the deringed-row
-interlock had released it. In these runs the deringer wrote each group of the
-row above only after the horizontal pass had written the groups that the
-reader needs, so the mutant never changed the reader's lock. That ordering
-comes from the pipeline's latencies and has not been proved, so the survivor
-stays open.
+Survivor 22 is equivalent. The mutant only widens ``rd_lock_deblocked``: for
+a tap group below 32 it drops the group compare, and for a wider frame it
+compares against ``bw_done_group`` with bit 5 set. So the two designs can
+first differ only in a cycle where the reader would start a strip that needs
+taps (row ``s`` from 1 to ``NSB - 1``, strip ``k`` of group ``g``) with the
+deringed-row interlock released and the deblocked-row interlock of the design
+still closed. The row above, ``s - 1``, is then a full 64-row superblock row,
+whose strips carry at least 192 beats. No such cycle exists:
+
+- The deblocked Cr job of a group is triggered when the group's last Cr beat
+  leaves the horizontal pass, and it needs two cycles without a deringed-row
+  job. A deringed job takes at most four cycles and starts at the end of a
+  section of the final stream, which is at least 32 beats long in a full
+  superblock row, so at most two deringed jobs meet the deblocked one and it
+  has finished within 11 cycles. The deringed Cr job of the same group is
+  triggered only when the deringer has sent the group's last Cr beat. The
+  deringer filters a strip while the next one arrives, and its last Cr beat
+  follows the last Cr beat of that next strip, or, for the row's last strip,
+  the whole strip again in the drain slot. Both cases take at least 192 cycles
+  after the trigger of the deblocked job. The deblocked count is therefore
+  never behind the deringed count, and for a strip whose tap group is its own
+  group (the first two strips of a group and the row's last strip) the
+  released deringed-row interlock implies the released deblocked-row
+  interlock.
+- The third strip of a group, when it is not the row's last, takes taps from
+  group ``g + 1``. Its read starts only after the reader has read strip
+  ``k - 1`` and the horizontal input has sent that strip's Cr above rows,
+  which clears ``bnd_busy``. By then at least 68 beats of row ``s`` have been
+  sent (strip 0 in full and strip ``k - 1`` up to its Cr above rows, with at
+  least 8 rows). The input queue holds 2 beats and the horizontal pass at
+  most 39 (its 37-entry window and 2-entry output queue), so at least 27 beats
+  have left the horizontal pass since the last Cr beat of group ``g + 1`` of
+  row ``s - 1``. The deblocked job of that group has finished 11 cycles
+  after that beat, well before the read starts.
+
+The ``ppf_linebuf`` design check states the same rule at every read, and it
+passes both on the design and on a copy of the RTL with the mutant applied.
+The margins are far above these bounds in practice. A copy of the testbench
+with a counting module, which is not kept in the repository, ran the twelve
+runs on commit ``0979f32``: the deblocked Cr job of a group finished at least
+215 cycles before the deringed one, and at least 826 cycles before a read of
+a group's third strip.
+
+The argument is written by hand. Sign-off's own proof does not decide the
+mutant, so its mutants check still lists survivor 22.
 
 Open points
 -----------
