@@ -237,11 +237,12 @@ the RTL with that mutant applied, outside the repository.
      - ``!send`` stuck at 0 in the ``FRAME_DONE`` backlog of ``u_cfg_sync``
      - killed by ``crowded`` (``FRAME_COUNT`` misses events of the burst)
 
-On commit ``dee2553``, before the design checks were added, the mutants check
-(``signoff run signoff/ppf.toml --only mutants``) caught 26 of 30 mutants over
-all modules and 20 of 20 in control logic, against bars of 85% and 70%, and
-left survivors 9, 10, 22 and 26. It took 1,636 s. The numbers of the draw are
-those of run r10.
+With the design checks, on commit ``0979f32``, ``signoff run signoff/ppf.toml
+--only bench,coverage,mutants`` passed all three checks in 1,714 s. The
+mutants check caught 26 of 30 mutants over all modules and 20 of 20 in control
+logic, against bars of 85% and 70%, and left survivors 9, 10, 22 and 26, as it
+did on commit ``dee2553`` before the checks were added. The numbers of the
+draw are those of run r10.
 
 Survivor 9 is equivalent. ``row`` is read only where ``pop_row`` is high, by
 the writes of ``prev_strip[row]`` and of the ``s0_*`` registers, and
