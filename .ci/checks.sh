@@ -69,19 +69,17 @@ step model python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 start function signoff run signoff/ppf.toml --only lock,design,bench,coverage,mutants -j "$function_cores" \
   --out build/signoff/function
 
-# Flow through detailed placement with the scan chains
-# The globally placed database is not legal. In the first CI run with PLACE_DENSITY 0.54, timing-driven global
-# placement left one repair buffer (u_cdef_dir/place14768) in the keep-out, which legalization moves out, so the
-# early sign-off and the floorplan and scan check read the detail-placed database.
-step flow make place FLOW_CORES="$flow_cores"
+# Flow through global placement, then the chains on a legalized copy of its database
+step flow make place-gp FLOW_CORES="$flow_cores"
+step stitch make stitch-gp
 
-# Early sign-off on the placed database, on the cores that the flow has left
+# Early sign-off on the stitched copy, on the cores that the flow has left
 # It calls signoff directly, because two makes at once would race on the flow's stamp files.
-placed=build/flow/results/asap7/ppf/base/3_place.odb
-start early signoff run signoff/ppf.toml --early "$placed" -j "$flow_cores" --out build/signoff/early
+stitched=build/flow/results/asap7/ppf/base/3_3_place_gp_stitched.odb
+start early signoff run signoff/ppf.toml --early "$stitched" -j "$flow_cores" --out build/signoff/early-stitched
 
-# Floorplan and scan check on the placed database, and the self-tests of the project's own checks
-step floorplan make check-floorplan
+# Floorplan and scan check on the stitched copy, and the self-tests of the project's own checks
+step floorplan make check-floorplan-stitched
 step floorplan-selftest make check-floorplan-selftest
 step scan-rules-selftest make check-floorplan-scan-selftest
 step sources-selftest make check-sources-selftest

@@ -91,12 +91,14 @@ It runs the reference model's tests, and then these side by side:
 
 - `signoff run signoff/ppf.toml --only lock,design,bench,coverage,mutants` on
   6 cores (`FUNCTION_CORES`), in the background from the start;
-- the flow through detailed placement with the scan chains on `FLOW_CORES`
-  (8), which stops on a constraint that matches nothing (when the netlist is
-  loaded), an illegal macro or an unconnected supply net (the floorplan
-  check) and an unconstrained endpoint (`check_setup` after global
-  placement);
-- `signoff run --early` on the placed database (on the flow's 8 cores, in the
+- the flow through global placement on `FLOW_CORES` (8), which stops on a
+  constraint that matches nothing (when the netlist is loaded), an illegal
+  macro or an unconnected supply net (the floorplan check) and an
+  unconstrained endpoint (`check_setup` after global placement);
+- `make stitch-gp`, which stitches the scan chains into a copy of the
+  globally placed database with the flow's own `flow/scan_stitch.tcl` and
+  legalizes the copy, since the globally placed cells are not on their rows;
+- `signoff run --early` on that copy (on the flow's 8 cores, in the
   background), and `scripts/check_floorplan.py` on it, which holds it and the
   flow's settings to the floorplan and scan targets (utilization, keep-out,
   pin sides, macro orientation and columns, chains, routing layers);
@@ -105,18 +107,17 @@ It runs the reference model's tests, and then these side by side:
 
 It ends with a line `N passed, M failed`.
 
-A clean clone of `cf8deb8`, which stopped the flow after global placement
-and checked a stitched copy of that database, took 2,017 s (33.6 minutes):
-the flow 1,743 s, the function checks 2,011 s beside it, the early check
-263 s. Its floorplan check failed, because the globally placed database is
-not legal and held one repair buffer in the keep-out, so CI went back to
-the detail-placed database. That adds repair and detailed placement (about
-14 minutes in r10's logs), so CI now takes about 48 minutes, an estimate
-that no whole run has measured yet. It misses the 20-minute aim, because
-global placement alone takes 15 minutes with timing- and routability-driven
-placement. `make stitch-gp`, `make early-stitched` and `make
-check-floorplan-stitched` still run the checks on the stitched copy of the
-globally placed database.
+The last landing's CI, which ran the flow through detailed placement, took
+3,376 s (56 minutes). A clean clone of `cf8deb8`, which stopped after global
+placement, took 2,017 s (33.6 minutes): the flow 1,743 s, the function
+checks 2,011 s beside it, the early check 263 s. Its floorplan check failed
+because one repair buffer of the unlegalized database stood in the keep-out.
+The stitched copy is now legalized: on r12's globally placed database the
+stitching and legalization took 17 s, the floorplan check 23 s (every item
+passes, the keep-out too), and the early check 620 s at 2 cores. CI is
+therefore expected at about 35 minutes; no whole run of this order has been
+measured yet. It misses the 20-minute aim, because synthesis takes 9 minutes
+and global placement 15 with timing- and routability-driven placement.
 
 Other targets:
 
