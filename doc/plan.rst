@@ -685,8 +685,11 @@ northeast corner holds no cells, macros or M1 to M7 routing (placement and
 routing blockages).
 
 The macros are 16.72 x 84 um with all pins on their west edge (M4). They stand
-unrotated (R0 or MY) in seven columns of two (168 um), flush with the south core
-edge in the middle of the die. The first column's pins face the west logic
+unrotated (R0 or MY) in seven columns of two (168.24 um), flush with the south
+core edge in the middle of the die. The upper macro of a column starts on the
+first row boundary above the lower one, 0.24 um higher than abutment, because
+the upper macro's lowest pin (``rd_out[0]``, 0.048 um above its south edge)
+cannot be reached on M4 within the spacing to the lower macro's obstruction. The first column's pins face the west logic
 band, and each later pair faces a 12 um channel shared with the next column
 (``R0 MY R0 MY R0 MY R0``). ``u_lb_side`` sits first, nearest the unpacker.
 The field is placed with 42% of the spare width to the west and 58% to the

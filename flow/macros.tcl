@@ -30,6 +30,13 @@ set channel 12.0
 set macro_width 16.72
 set macro_height 84.0
 
+# Stack the macros of a column one row apart
+# Abutted, the upper macro's rd_out[0] pin, 0.048 um above its south edge, lay 48 nm from the lower macro's M4
+# obstruction, and detailed routing of r12 ended with an M4 spacing violation at that pin of each of the seven
+# upper macros after 64 iterations. The upper macro starts on the first row boundary above the lower one.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set macro_pitch [expr { ceil($macro_height / $row_height - 1e-6) * $row_height }]
+
 # Field position
 # The east band holds the deringer, the largest unit, so it gets the larger share of the width left over.
 set west_share 0.42
@@ -63,7 +70,7 @@ for { set column 0 } { $column < 7 } { incr column } {
     $inst setOrient $orientation
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    set y [expr { $y + $macro_height }]
+    set y [expr { $y + $macro_pitch }]
     incr placed
   }
   set x [expr { $x + $macro_width }]
@@ -73,7 +80,7 @@ for { set column 0 } { $column < 7 } { incr column } {
   }
 }
 set field_right $x
-set field_top [expr { $core_bottom + 2 * $macro_height }]
+set field_top [expr { $core_bottom + $macro_pitch + $macro_height }]
 utl::info FLW 911 [format "Placed %d macros in 7 columns from x %.3f to %.3f, top at y %.3f" \
   $placed $field_left $field_right $field_top]
 

@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import math
 import os
 import re
 import subprocess
@@ -18,6 +19,9 @@ UTILIZATION_TOLERANCE = 0.02
 KEEPOUT = 25.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_HEIGHT = 84.0
+# The upper macro of a column starts on the first row boundary above the lower one
+ROW_HEIGHT = 0.27
+MACRO_PITCH = math.ceil(MACRO_HEIGHT / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
 COLUMNS = 7
 CHANNEL = (8.0, 16.0)
 TOP_LAYER = "M7"
@@ -331,7 +335,7 @@ def main():
     for x, column in sorted(columns.items()):
         column.sort(key=lambda component: component[4])
         heights = [component[4] - layout_core[1] for component in column]
-        expected = [index * MACRO_HEIGHT for index in range(len(column))]
+        expected = [index * MACRO_PITCH for index in range(len(column))]
         if len(column) != 2 or any(abs(a - b) > 0.001 for a, b in zip(heights, expected)):
             stacked.append(f"column at x {x:.3f} holds {len(column)} macros at {', '.join(f'{h:.3f}' for h in heights)} um")
     check.result(len(columns) == COLUMNS and not stacked,
