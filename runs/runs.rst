@@ -150,7 +150,7 @@ without macros.
      - not run
      - not run
      - not read
-   * - `r12 <r12-rebuild-to-global-route.rst>`_
+   * - `r12 <r12-rebuild-to-global-route.rst>`__
      - ``799d642`` (flow ``fa1894a``)
      - global routing, from an empty build folder
      - 133,778
@@ -159,4 +159,14 @@ without macros.
      - -68.7 ps at the fast corner (4,791 endpoints), -32.7 ps at the slow one
      - 0
      - not run
+     - 
+   * - `r12 <r12-route-and-eco.rst>`__
+     - ``799d642`` (flow ``dee2553`` to ``f425665``)
+     - detailed routing to the router's end (64 iterations) and the ECO stage
+     - 133,778
+     - -272.4 (routed, functional SDC, before the ECO)
+     - -42,527.9 (639 endpoints)
+     - -84.2 ps slow (49 endpoints), -80.2 ps fast (2,756)
+     - 
+     - 7 (M4 spacing at the upper macros' ``rd_out[0]``)
      - 

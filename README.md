@@ -19,22 +19,36 @@ stand in the middle, each channel between them carrying the macros' pins.
 whole sign-off run on it ended SIGNOFF FAIL with eight checks open (rtl,
 routing, ir, drc, lvs, slack, clocks, electrical), each listed with its figure
 and cause in `signoff/pending`. Run r12 rebuilt the block from an empty build
-folder with the changes of the r11 trials and stopped at global routing, since
-detailed routing needs the machine to itself for well over an hour:
+folder with the changes of the r11 trials and routed it in detail to the
+router's end (64 iterations, 2 h 40 min, 7 violations left). Its final stage,
+GDS and sign-off have not been run:
 
 - The flow's timing now equals sign-off's (r11): r10's ECO stage had timed pin
-  loads only. `make flow-timing` times a stage as the slack check does.
+  loads only. `make flow-timing` times a stage as the slack check does, and
+  the ECO stage now also applies sign-off's 5% derates, which the stages' own
+  SDC files drop.
 - The line buffer's write selects are registered (`799d642`), which removes
   r10's worst path (-387 ps), and flops keep their RTL names in synthesis.
 - The clock tree is built in two gate stages below a trunk: 213.5 ps of skew
   at the tree stage against r10's 569.8 ps, no clock pin over 60 ps, the SRAMs
-  6.4 ps from the registers. The plan's budget of 100 ps is not met yet.
+  6.4 ps from the registers. The plan's budget of 100 ps is not met yet, and
+  four port registers of `u_out` arrive 80 to 115 ps after the mean on the
+  routed database (sign-off allows 50).
 - The power grid is derived again: 1.78% of drop on r10's cells against 2.95%.
 - Placement spreads over the core at a density of 0.54, and global routing
-  has no overflow.
+  has no overflow. Detailed routing left 7 violations, each at the lowest pin
+  of an upper macro beside the lower macro of its column; the floorplan now
+  leaves one row between them, from the next rebuild on.
+- The routed database misses setup by 272.4 ps at the slow corner, on the
+  clock-gating check of the line buffer's deringed-row bank gates, whose
+  enable comes from the deringer in the same cycle, and hold by 80.2 ps at the
+  fast corner (`runs/r12-route-and-eco.rst`).
 - The ECO stage repairs slew, load, setup and hold on the routed database and
-  keeps the router's patches, and `make views` builds and checks the hand-off
-  views.
+  keeps the router's patches. Its first run on r12 stopped in detailed routing
+  on a pin without access beside the new hold cells, and it now routes those
+  neighbours' nets again. The second run was stopped by the kernel for memory
+  while other jobs shared the machine, so the ECO stage has not yet written a
+  database. `make views` builds and checks the hand-off views.
 
 ## RTL freeze
 
@@ -61,10 +75,10 @@ r12 from `799d642`.
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | -387.3 ps on the routed database, 1,467 endpoints, with its extraction read back (`make flow-timing`, equal to sign-off's slack on its 40 worst paths). r10's ECO stage gave +34.0 ps because it timed pin loads only | r11 on r10's database, `117e259` |
+| setup, slow corner, functional mode | no negative slack | -272.4 ps on r12's routed database before the ECO stage, 639 endpoints (`make flow-timing`). r10: -387.3 ps on the routed database, 1,467 endpoints, with its extraction read back (`make flow-timing`, equal to sign-off's slack on its 40 worst paths). r10's ECO stage gave +34.0 ps because it timed pin loads only | r12, flow `dee2553`; r11 on r10's database, `117e259` |
 | hold, both corners and modes | no negative slack | -202.9 ps at the slow corner and -209.1 ps at the fast one on the routed database (r11, `make flow-timing`; r10's ECO stage gave -245.2 and -161.1 ps with pin loads only); after the tree's repair with 4,145 HB delay cells, -122.8 ps and -67.6 ns were left at placement parasitics. A second repair pass (`3f13ffc`) brings that total to 0 and the worst to -15.8 ps after legalization, on r10's placed database; not yet routed | r11 on r10's database, `117e259`; r10, `315639e`; trial of `3f13ffc` |
 | sign-off checks, whole run | pass | passed on r10's routed database and netlist: lock, size, design, bench, structure, coverage, equiv, placement, mutants, gatesim, crossings, grid, macros, parasitics, corners, power; sdc, constrained, exceptions and record fail only on pending rows written before they had a verdict, now removed; rtl, routing, lvs, drc, electrical, slack, ir and clocks open (see `signoff/pending`). Verdict SIGNOFF FAIL | r10, `signoff run --record`, `315639e` |
-| detailed routing (router's own count) | no violation | 61,274 violations after one iteration, half of them on M2 (r09: 7,785 after two) | r10, `315639e` |
+| detailed routing (router's own count) | no violation | 7 after 64 iterations, all M4 spacing at the upper macros' `rd_out[0]` pins (r10: 61,274 after one iteration) | r12, flow `dee2553` |
 | setup and hold, signed off | no negative slack | setup -387 ps at SS (1,467 endpoints), -73 ps at TT; hold -209 ps at FF (6,678 endpoints) and -203 ps at SS, scan links; the shift mode's setup passes | r10, `signoff run` (slack), `315639e` |
 | clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 706.6 ps slow, 500.2 ps fast, insertion up to 993.0 ps; the macros' mean arrival 183.7 ps after the registers'; apb_clk 94.0 ps (routed database with its SPEF). At the tree stage of r12: 213.5 ps slow, 176.6 ps fast, insertion 380 to 593 ps, the macros 6.4 ps from the registers, worst clock slew 53.0 ps | r10, `make clock-report`, `315639e`; r12, `make clock-report CLOCK_STAGE=4_cts`, `fa1894a` |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,927 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r10, `315639e` |
