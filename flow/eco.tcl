@@ -6,6 +6,7 @@
 # SPEF instead, so the database that it writes keeps every patch.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/parasitics.tcl
+source [file dirname [file normalize [info script]]]/eco_common.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
@@ -31,16 +32,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(PPF_ECO_SPEF)
 }
 
-proc ppf_report { label } {
-  puts "ECO timing, $label"
-  foreach corner {slow fast} {
-    puts "  $corner setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
- hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
-  }
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
-}
 
 # Mend the hold misses that repair leaves
 # repair_timing -hold leaves endpoints whose launch is clocked well before their capture, such as the scan link
@@ -219,41 +210,7 @@ foreach inst [$block getInsts] {
 # An incremental detailed_route stopped 23 minutes into r12's ECO with DRT-1231 (u_dbk_horz/keys[3][2]/SE had no
 # access point), on a flop next to the new cells whose own nets were never touched. The nets of such neighbours are
 # routed again with the changed cells' nets, so that the router gives them new access points.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [ord::microns_to_dbu 0.108]
-proc ppf_neighbours { inst } {
-  upvar rows rows reach reach
-  set box [$inst getBBox]
-  set found {}
-  if { ![dict exists $rows [$box yMin]] } {
-    return $found
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if { $other != $inst && $right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach } {
-      lappend found $other
-    }
-  }
-  return $found
-}
-
-# Collect the nets of a cell
-proc ppf_add_nets { inst } {
-  upvar changed_nets changed_nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
+ppf_index_rows
 
 # Destroy the wires of every net on a changed cell or its neighbours, and of nets that lost a cell
 set changed_nets [dict create]
@@ -275,66 +232,12 @@ foreach net [$block getNets] {
     dict set changed_nets [$net getName] $net
   }
 }
-proc ppf_destroy_wires { } {
-  upvar changed_nets changed_nets
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 ppf_destroy_wires
 utl::info FLW 972 "[llength $changed_insts] cells changed, [dict size $neighbours] neighbours, [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-
-# Route, and again after a pin without access
-# On DRT-1231 the nets of the named pin's cell and of its neighbours lose their wires too, and routing starts over,
-# at most twice.
-for { set attempt 0 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$route_args } message] } {
-    break
-  }
-  if { $attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
-    utl::error FLW 991 "Detailed routing failed: $message"
-  }
-  set pin_name [string map {\\ {}} $pin_name]
-  set iterm [$block findITerm $pin_name]
-  if { $iterm == "NULL" } {
-    utl::error FLW 992 "Detailed routing failed on $pin_name, which the database does not hold: $message"
-  }
-  set inst [$iterm getInst]
-  set changed_nets [dict create]
-  ppf_add_nets $inst
-  foreach other [ppf_neighbours $inst] {
-    ppf_add_nets $other
-  }
-  ppf_destroy_wires
-  utl::warn FLW 993 "No access point at $pin_name: [dict size $changed_nets] more nets lose their wires and routing starts again"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# Time the repaired database
-# The extraction comes after the database is written, so the file keeps the patches. The timer sees the
-# extraction only through a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
-ppf_check_annotation
-ppf_report "after repair"
+# Save the legalized database for routing
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), without this session's timer and parasitics.
+# In one session the stage was stopped by the kernel for memory in r12's second attempt.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_placed.sdc

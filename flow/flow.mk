@@ -34,7 +34,7 @@ PLACE_INPUTS       = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place
 CTS_INPUTS         = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/post_cts.tcl
 GRT_INPUTS         = flow/fastroute.tcl flow/grt_setup.tcl
 ROUTE_INPUTS       = flow/fastroute.tcl flow/config.mk
-ECO_INPUTS         = flow/eco.tcl flow/parasitics.tcl flow/clock_ports.tcl
+ECO_INPUTS         = flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/parasitics.tcl flow/clock_ports.tcl
 FINAL_INPUTS       = flow/final_setup.tcl flow/parasitics.tcl
 CTS_ODB      := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB      := $(FLOW_RESULTS)/5_1_grt.odb
@@ -120,8 +120,9 @@ $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 
 # Repair what routing left by ECO
 # flow/eco_extract.tcl extracts the filled routed database in a session of its own, and flow/eco.tcl times it with
-# that SPEF at both corners, repairs slew, load, setup and hold in place, routes the changed nets again and writes
-# 5_route.odb. ECO_REPAIR = 0 only times the routed database and passes it on. ECO_REPAIR is in the stage's stamp,
+# that SPEF at both corners, repairs slew, load, setup and hold in place and routes the changed nets globally.
+# flow/eco_route.tcl routes them in detail in a third session and writes 5_route.odb. ECO_REPAIR = 0 only times
+# the routed database and passes it on. ECO_REPAIR is in the stage's stamp,
 # so that a change of it redoes the stage.
 ECO_REPAIR   ?= 1
 ECO_INPUTS   += flow/eco_extract.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
@@ -131,8 +132,13 @@ $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR):
 $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
 	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_fillcell.spef
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef
+	if [ ! -f $(ROUTED_ODB) ]; then \
+		test -f $(FLOW_RESULTS)/5_4_eco_placed.odb || { echo "flow: the ECO stage wrote no database"; exit 1; }; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route; \
+	fi
 	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
 
 # Fill, report and write the GDS
