@@ -112,7 +112,9 @@ the machine::
 
 So neither attempt wrote ``5_route.odb``, and the ECO stage's repair is not
 yet judged on routed wires. Its detailed routing needs the machine to itself,
-like the main routing stage.
+like the main routing stage, and it now runs in a session of its own
+(``flow/eco_route.tcl``, ``d1d3ec0``), without the repair session's timer and
+the parasitics of both corners. That split has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +131,16 @@ like the main routing stage.
    * - router violations
      - 7
      - not reached
+
+Next
+----
+
+The next rebuild starts at the floorplan, because of the macro pitch. The
+deringed-row enable path needs its own fix before that rebuild, since no
+sizing reaches 272 ps at a clock-gating check: a register stage on the
+deringer's output into the line buffer, or enables decoded a cycle early, as
+``799d642`` did for the write selects. The late port registers of ``u_out``
+need their clock taken from an earlier point of the tree.
 
 Not run
 -------
