@@ -76,7 +76,7 @@ r12 from `799d642`.
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
 | setup, slow corner, functional mode | no negative slack | -272.4 ps on r12's routed database before the ECO stage, 639 endpoints (`make flow-timing`). r10: -387.3 ps on the routed database, 1,467 endpoints, with its extraction read back (`make flow-timing`, equal to sign-off's slack on its 40 worst paths). r10's ECO stage gave +34.0 ps because it timed pin loads only | r12, flow `dee2553`; r11 on r10's database, `117e259` |
-| hold, both corners and modes | no negative slack | -202.9 ps at the slow corner and -209.1 ps at the fast one on the routed database (r11, `make flow-timing`; r10's ECO stage gave -245.2 and -161.1 ps with pin loads only); after the tree's repair with 4,145 HB delay cells, -122.8 ps and -67.6 ns were left at placement parasitics. A second repair pass (`3f13ffc`) brings that total to 0 and the worst to -15.8 ps after legalization, on r10's placed database; not yet routed | r11 on r10's database, `117e259`; r10, `315639e`; trial of `3f13ffc` |
+| hold, both corners and modes | no negative slack | r12's routed database before the ECO stage: -84.2 ps slow (49 endpoints), -80.2 ps fast (2,756), `make flow-timing`. Earlier: -202.9 ps at the slow corner and -209.1 ps at the fast one on the routed database (r11, `make flow-timing`; r10's ECO stage gave -245.2 and -161.1 ps with pin loads only); after the tree's repair with 4,145 HB delay cells, -122.8 ps and -67.6 ns were left at placement parasitics. A second repair pass (`3f13ffc`) brings that total to 0 and the worst to -15.8 ps after legalization, on r10's placed database; not yet routed | r12, flow `dee2553`; r11 on r10's database, `117e259`; r10, `315639e`; trial of `3f13ffc` |
 | sign-off checks, whole run | pass | passed on r10's routed database and netlist: lock, size, design, bench, structure, coverage, equiv, placement, mutants, gatesim, crossings, grid, macros, parasitics, corners, power; sdc, constrained, exceptions and record fail only on pending rows written before they had a verdict, now removed; rtl, routing, lvs, drc, electrical, slack, ir and clocks open (see `signoff/pending`). Verdict SIGNOFF FAIL | r10, `signoff run --record`, `315639e` |
 | detailed routing (router's own count) | no violation | 7 after 64 iterations, all M4 spacing at the upper macros' `rd_out[0]` pins (r10: 61,274 after one iteration) | r12, flow `dee2553` |
 | setup and hold, signed off | no negative slack | setup -387 ps at SS (1,467 endpoints), -73 ps at TT; hold -209 ps at FF (6,678 endpoints) and -203 ps at SS, scan links; the shift mode's setup passes | r10, `signoff run` (slack), `315639e` |
