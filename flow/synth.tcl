@@ -19,10 +19,12 @@ foreach lib $primary_libs {
 }
 set sequential_lib [lsearch -inline -glob $primary_libs "*_SEQ_LVT_*"]
 
-# Coarse step of synth without array reshaping
-# The memory pass here leaves out opt_mem and opt_mem_widen. They drop bit columns and pack several words of an
-# array into one, after which memory_map names the flops after the packed word (g_bank[0].beats[0][100] holds
-# beats[2][20]) and the rtl check of sign-off cannot pair them with the RTL.
+# Coarse step of synth without recoding or array reshaping
+# The rtl check of sign-off pairs flops with the RTL by name, so these passes are left out:
+# opt_mem and opt_mem_widen pack several words of an array into one, after which memory_map names the flops after
+# the packed word (g_bank[0].beats[0][100] holds beats[2][20]). fsm recodes state registers to one-hot under the
+# old name, so state[0] of the netlist is not state[0] of the RTL. memory_dff copies a read address register into
+# each memory that it selects, as flops with no name.
 proc coarse_synthesis { args } {
   yosys proc
   check
@@ -33,7 +35,6 @@ proc coarse_synthesis { args } {
   opt_clean
   check
   opt -nodffe -nosdff
-  fsm
   opt
   wreduce
   peepopt
@@ -44,7 +45,6 @@ proc coarse_synthesis { args } {
   opt_mem_priority
   opt_mem_feedback
   memory_bmux2rom
-  memory_dff
   opt_clean
   memory_share
   opt_clean
