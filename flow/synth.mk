@@ -23,7 +23,6 @@ export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
 export PPF_CLOCK_GATE_MIN_BANK = 8

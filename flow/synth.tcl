@@ -19,29 +19,31 @@ foreach lib $primary_libs {
 }
 set sequential_lib [lsearch -inline -glob $primary_libs "*_SEQ_LVT_*"]
 
-# Coarse step of synth without recoding or array reshaping
-# The rtl check of sign-off pairs flops with the RTL by name, so these passes are left out:
+# Coarse step of synth, with every register kept as the RTL has it
+# The rtl check of sign-off pairs flops with the RTL by name, so these passes are left out or held back:
 # opt_mem and opt_mem_widen pack several words of an array into one, after which memory_map names the flops after
 # the packed word (g_bank[0].beats[0][100] holds beats[2][20]). fsm recodes state registers to one-hot under the
 # old name, so state[0] of the netlist is not state[0] of the RTL. memory_dff copies a read address register into
-# each memory that it selects, as flops with no name.
+# each memory that it selects, as flops with no name. opt and wreduce without -keepdc merge flops that load the
+# same value and turn a flop with no reset that only ever loads a constant into that constant, which the check
+# cannot match with the RTL register, whose value before the first load is free.
 proc coarse_synthesis { args } {
   yosys proc
   check
   if { "-flatten" in $args } {
     flatten
   }
-  opt_expr
+  opt_expr -keepdc
   opt_clean
   check
-  opt -nodffe -nosdff
-  opt
-  wreduce
+  opt -nodffe -nosdff -keepdc
+  opt -keepdc
+  wreduce -keepdc
   peepopt
   opt_clean
   alumacc
   share
-  opt
+  opt -keepdc
   opt_mem_priority
   opt_mem_feedback
   memory_bmux2rom
@@ -58,7 +60,16 @@ coarse_synthesis
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 coarse_synthesis -flatten
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+
+# Fine step of synth
+# This is synth -run fine: -noabc with -keepdc on every opt, for the reason above. Logic is mapped by abc below.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
+check
 
 # Clean up
 chformal -remove
@@ -68,7 +79,7 @@ delete t:\$print
 # This is the command that yosys -import calls renames, since Tcl has a rename of its own. Flops keep their cell
 # type as a suffix (queue[23][58]$_DFFE_PP_).
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
@@ -79,7 +90,7 @@ clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PP
 
 # Map flip-flops
 dfflibmap -liberty $sequential_lib {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # Map logic
