@@ -29,6 +29,10 @@ GDS and sign-off have not been run:
   SDC files drop.
 - The line buffer's write selects are registered (`799d642`), which removes
   r10's worst path (-387 ps), and flops keep their RTL names in synthesis.
+  Synthesis no longer recodes state machines or merges constant and equal
+  flops (`c614f38`, `ff74338`), so sign-off's rtl check passes every item on
+  a floorplan of that netlist (138,004 cells, 4,226 more than r12); r12's
+  layout still holds the old netlist.
 - The clock tree is built in two gate stages below a trunk: 213.5 ps of skew
   at the tree stage against r10's 569.8 ps, no clock pin over 60 ps, the SRAMs
   6.4 ps from the registers. The plan's budget of 100 ps is not met yet, and
@@ -126,7 +130,8 @@ The last landing's CI, which ran the flow through detailed placement, took
 placement, took 2,017 s (33.6 minutes): the flow 1,743 s, the function
 checks 2,011 s beside it, the early check 263 s. Its floorplan check failed
 because one repair buffer of the unlegalized database stood in the keep-out.
-The stitched copy is now legalized: on r12's globally placed database the
+The stitched copy is now legalized. The CI flow steps on `5fb53d6` (12 cores,
+not a whole CI run) took 2,415 s and passed. On r12's globally placed database the
 stitching and legalization took 17 s, the floorplan check 23 s (every item
 passes, the keep-out too), and the early check 620 s at 2 cores. CI is
 therefore expected at about 35 minutes; no whole run of this order has been
