@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--sources", default=os.path.join(ROOT, "signoff/ppf.power.toml"))
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff/ppf.limits.toml"))
+    parser.add_argument("--no-macro-mw", action="store_true",
+                        help="the power file already holds the macros' added power")
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--rebuild", action="store_true", help="destroy the supply wires and build flow/pdn.tcl's grid")
     parser.add_argument("--pdn", default=os.path.join(ROOT, "flow/pdn.tcl"))
@@ -39,7 +41,7 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     limit = limits["limits"]["ir_drop_pct"]
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
+    macro_mw = {} if args.no_macro_mw else limits.get("power", {}).get("macro_mw", {})
     nets = args.nets.split(",")
 
     # Write the settings

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Idle and partial-load power ratios
+# Power and drop of the three windows
 
 import argparse
 import concurrent.futures
@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -21,6 +22,9 @@ IDLE_LIMIT_PCT = 15.0
 PARTIAL_LIMIT_PCT = 45.0
 MIN_ANNOTATED_PCT = 95.0
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+SRAM_CELL = "fakeram_256x128"
+RAILS = ["VDD", "VSS"]
+LABELS = {"idle": "idle", "partial": "partial load", "workload": "full load"}
 
 # Typical corner: ASAP7 TT, LVT and SLVT, and the SRAM's only view
 LIBRARY_PATTERNS = [
@@ -175,13 +179,35 @@ def period_ns():
     return float((design.get("clocks") or [{}])[0].get("period_ns") or 1.0)
 
 
+def finished_run(binary, build, name):
+    # Take a run that is newer than the bench and closed its window cleanly
+    raw = build / f"{name}.raw.saif"
+    log = build / f"logs/{name}.log"
+    if not raw.is_file() or not log.is_file():
+        return None
+    if min(raw.stat().st_mtime, log.stat().st_mtime) < binary.stat().st_mtime:
+        return None
+    try:
+        return read_run_log(log, name, 0)
+    except CheckError:
+        return None
+
+
 def run_bench(binary, build, name, timeout):
+    finished = finished_run(binary, build, name)
+    if finished:
+        say(f"run {name} is up to date ({build / f'logs/{name}.log'})")
+        return finished | {"seconds": 0.0}
     raw = build / f"{name}.raw.saif"
     log = build / f"logs/{name}.log"
     raw.unlink(missing_ok=True)
     start = time.time()
     command = [str(binary), f"+test={name}", f"+saif={raw}", f"+period_ns={period_ns():g}"]
     status = run_logged(command, log, timeout)
+    return read_run_log(log, name, status) | {"seconds": time.time() - start}
+
+
+def read_run_log(log, name, status):
     text = log.read_text(errors="replace")
     closed = re.search(r"^POWER WINDOW CLOSED run \S+ cycle \d+ beat \d+ at \d+ ps, (\d+) cycles, (\d+) beats",
                        text, re.MULTILINE)
@@ -191,7 +217,7 @@ def run_bench(binary, build, name, timeout):
         raise CheckError(f"run {name} failed: {line.strip()} (see {log})")
     if status != 0 or not closed:
         raise CheckError(f"run {name} ended without closing its power window (exit {status}, see {log})")
-    return {"cycles": int(closed.group(1)), "beats": int(closed.group(2)), "seconds": time.time() - start}
+    return {"cycles": int(closed.group(1)), "beats": int(closed.group(2))}
 
 
 # Activity files
@@ -316,20 +342,22 @@ def parasitics(args, build, odb):
 
 def report_power(args, build, odb, source, spef, saif, name):
     report = build / f"{name}.power.rpt"
-    for path in [report, Path(f"{report}.annotation"), Path(f"{report}.unannotated")]:
+    instances = build / f"{name}.instances.tsv"
+    for path in [report, Path(f"{report}.annotation"), Path(f"{report}.unannotated"), instances]:
         path.unlink(missing_ok=True)
     env = dict(os.environ, POWER_STEP="power", POWER_ODB=str(odb), POWER_LIBS=" ".join(libraries()),
                POWER_SDC=str(ROOT / "constraints/ppf_func.sdc"), POWER_PARASITICS=source,
                POWER_SPEF=str(spef or ""), POWER_SCOPE=SCOPE, POWER_SAIF=str(saif), POWER_REPORT=str(report),
+               POWER_INSTANCES=str(instances),
                POWER_SET_RC=str(Path(os.environ["FLOW_HOME"]) / "platforms/asap7/setRC.tcl"))
     log = build / f"logs/{name}.openroad.log"
     start = time.time()
     status = run_logged(["openroad", "-no_init", "-exit", "-threads", "1", str(ROOT / "scripts/power.tcl")], log,
                         args.timeout, env=env)
-    if status != 0 or not report.is_file():
+    if status != 0 or not report.is_file() or not instances.is_file():
         errors = [line for line in log.read_text(errors="replace").splitlines() if "ERROR" in line or "Error" in line]
         raise CheckError(f"power of {name} failed: {errors[0] if errors else 'no report'} (see {log})")
-    return parse_power(report, name) | {"seconds": time.time() - start}
+    return parse_power(report, name) | {"seconds": time.time() - start, "instances": str(instances)}
 
 
 def parse_power(report, name):
@@ -368,6 +396,204 @@ def parse_power(report, name):
     pins = annotated + counts.get("unannotated", 0)
     share = 100.0 * annotated / pins if pins else 0.0
     return {"cells": cells, "macro": macro, "annotated": annotated, "pins": pins, "share": share}
+
+
+# SRAM estimate
+
+def specification():
+    limits = tomllib.loads((ROOT / "signoff/ppf.limits.toml").read_text())
+    try:
+        access_mw = float(limits["power"]["macro_mw"][SRAM_CELL])
+        drop_limit = float(limits["limits"]["ir_drop_pct"])
+    except (KeyError, TypeError, ValueError):
+        raise CheckError(f"signoff/ppf.limits.toml gives no macro_mw for {SRAM_CELL} or no ir_drop_pct")
+    return access_mw, drop_limit
+
+
+def macro_names(instances):
+    names = []
+    with open(instances) as handle:
+        next(handle, None)
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 6 and fields[1] == SRAM_CELL:
+                names.append(fields[0])
+    if not names:
+        raise CheckError(f"{instances} has no {SRAM_CELL} instance")
+    return names
+
+
+def sram_activity(saif, macros):
+    # Read the time that each macro's ce_in and we_in are high in the window
+    wanted = {saif_name(name): name for name in macros}
+    found = {}
+    duration = None
+    stack = []
+    with open(saif) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("(DURATION"):
+                duration = int(stripped.strip("()").split()[1])
+            if stripped.startswith("(INSTANCE "):
+                stack.append(stripped.split(" ", 1)[1])
+                continue
+            if stripped.startswith("(NET") or stripped.startswith("(PORT"):
+                stack.append(None)
+                continue
+            if stripped == ")" and stack:
+                stack.pop()
+                continue
+            match = NET_LINE.match(line.rstrip("\n"))
+            if not match or match.group(2) not in ("ce_in", "we_in"):
+                continue
+            scope = next((name for name in reversed(stack) if name is not None), None)
+            if scope in wanted:
+                found.setdefault(wanted[scope], {})[match.group(2)] = int(match.group(4))
+    if not duration:
+        raise CheckError(f"{saif} has no duration")
+    activity = {}
+    for name in macros:
+        pins = found.get(name, {})
+        if "ce_in" not in pins or "we_in" not in pins:
+            raise CheckError(f"{saif} has no ce_in and we_in activity for {name}")
+        activity[name] = {"enable": pins["ce_in"] / duration, "write": pins["we_in"] / duration}
+    return activity
+
+
+def drop_power(instances, activity, access_mw, target):
+    # Add each macro's access estimate to its own Liberty power
+    total = 0.0
+    with open(instances) as source, open(target, "w") as out:
+        out.write(next(source))
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise CheckError(f"cannot read this line of {instances}: {line.strip()}")
+            watts = float(fields[5])
+            if fields[0] in activity:
+                watts += access_mw * 1e-3 * activity[fields[0]]["enable"]
+                fields[5] = repr(watts)
+            total += watts
+            out.write("\t".join(fields) + "\n")
+    return total * 1e3
+
+
+# Drop
+
+DROP_LINE = re.compile(r"^(PASS|FAIL): (\S+) worst drop ([-\d.]+) mV, ([-\d.]+)%")
+LOADED_LINE = re.compile(r"^ir_estimate: (\d+) instances, ([\d.]+) mW, (\d+) names not in the database")
+
+
+def drop_estimate(args, build, odb, name, power_file, expected_mw):
+    log = build / f"logs/{name}.ir.log"
+    output = build / f"logs/{name}.ir.out"
+    command = [sys.executable, str(ROOT / "scripts/ir_estimate.py"), "--odb", str(odb), "--power", str(power_file),
+               "--sources", str(need_file(args.sources, "feed point file")), "--no-macro-mw", "--threads", "1",
+               "--log", str(log)]
+    start = time.time()
+    run_logged(command, output, args.timeout)
+    text = output.read_text(errors="replace")
+    loaded = None
+    for line in text.splitlines():
+        loaded = LOADED_LINE.match(line) or loaded
+    if not loaded:
+        raise CheckError(f"the drop analysis of {name} loaded no instance power (see {output})")
+    if int(loaded.group(3)) > 0:
+        raise CheckError(f"the drop analysis of {name} found {loaded.group(3)} instances not in {odb} (see {output})")
+    if abs(float(loaded.group(2)) - expected_mw) > 0.005 * expected_mw + 0.01:
+        raise CheckError(f"the drop analysis of {name} loaded {loaded.group(2)} mW, not the window's "
+                         f"{expected_mw:.2f} mW (see {output})")
+    drops = {}
+    for line in text.splitlines():
+        match = DROP_LINE.match(line)
+        if match:
+            drops[match.group(2)] = {"mv": float(match.group(3)), "pct": float(match.group(4))}
+    missing = [rail for rail in RAILS if rail not in drops]
+    if missing:
+        raise CheckError(f"the drop analysis of {name} gave no figure for {', '.join(missing)} (see {output})")
+    return drops | {"seconds": time.time() - start}
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_drop(report, odb):
+    # Read sign-off's ir figures, and whether they were made on this database
+    if not Path(report).is_file():
+        return {"note": f"no sign-off report at {report}, so no sign-off drop is shown"}
+    try:
+        state = json.loads(Path(report).read_text())
+        items = {item["name"]: item for item in state["checks"]["ir"]["items"]}
+        power_mw = state["checks"]["power"]["figures"]["power_mw"]["value"]
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"{report} has no readable ir and power figures ({error})")
+    drops = {}
+    for rail in RAILS:
+        text = items.get(f"drop/{rail}", {}).get("text", "")
+        match = re.match(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV", text)
+        if not match:
+            raise CheckError(f"cannot read sign-off's drop/{rail} in {report}: '{text}'")
+        drops[rail] = {"pct": float(match.group(1)), "mv": float(match.group(2))}
+    digests = [value for key, value in (state.get("inputs") or {}).items() if key.endswith(".odb")]
+    same = file_digest(odb) in digests
+    note = f"sign-off's ir check from {report} at {power_mw:.1f} mW, " + \
+        ("on this database" if same else "on another database than this one (its digest differs)")
+    return drops | {"note": note, "same_database": same, "power_mw": power_mw}
+
+
+# Power and drop table
+
+def write_table(build, results, windows, activity, drops, signoff, access_mw, drop_limit, ratios):
+    idle_pct, partial_pct = ratios
+    lines = []
+    lines.append("Power at the typical corner (TT, 0.70 V, 25 C) with the final SPEF, in mW")
+    lines.append(f"{'window':<14}{'cycles':>8}{'internal':>10}{'switching':>11}{'leakage':>9}{'cells':>9}"
+                 f"{'SRAM lib':>10}{'SRAM acc':>10}{'total':>9}{'ratio':>9}{'limit':>7}")
+    limits = {"idle": IDLE_LIMIT_PCT, "partial": PARTIAL_LIMIT_PCT}
+    ratio = {"idle": idle_pct, "partial": partial_pct}
+    for name in RUNS:
+        internal, switching, leakage, cells = results[name]["cells"]
+        library = results[name]["macro"][3]
+        access = sum(access_mw * macro["enable"] for macro in activity[name].values())
+        share = f"{ratio[name]:.2f}%" if name in ratio else "-"
+        limit = f"{limits[name]:g}%" if name in limits else "-"
+        lines.append(f"{LABELS[name]:<14}{windows[name]['cycles']:>8}{internal:>10.3f}{switching:>11.3f}"
+                     f"{leakage:>9.3f}{cells:>9.3f}{library:>10.3f}{access:>10.3f}{cells + library + access:>9.3f}"
+                     f"{share:>9}{limit:>7}")
+    lines.append("Ratios are standard-cell power against full load. Both SRAM columns are estimates: 'SRAM lib' is")
+    lines.append(f"the typical-only abstract's Liberty (clock pin and leakage), 'SRAM acc' is {access_mw:g} mW a macro")
+    lines.append("times the share of the window with ce_in high.")
+    lines.append("")
+    lines.append("SRAM activity, share of the window with the pin high")
+    lines.append(f"{'macro':<36}" + "".join(f"{LABELS[name] + ' ce':>17}{'we':>7}" for name in RUNS))
+    for macro in sorted(activity["workload"]):
+        lines.append(f"{macro:<36}" + "".join(f"{activity[name][macro]['enable']:>17.4f}"
+                                              f"{activity[name][macro]['write']:>7.4f}" for name in RUNS))
+    lines.append("")
+    lines.append(f"Static drop, flow's analyzer (scripts/ir_estimate.py) with each window's instance power")
+    lines.append(f"{'window':<14}{'power mW':>10}" + "".join(f"{rail + ' mV':>10}{rail + ' %':>9}" for rail in RAILS))
+    for name in RUNS:
+        lines.append(f"{LABELS[name]:<14}{drops[name]['power_mw']:>10.2f}" +
+                     "".join(f"{drops[name][rail]['mv']:>10.2f}{drops[name][rail]['pct']:>8.2f}%" for rail in RAILS))
+    if "VDD" in signoff:
+        lines.append(f"{'sign-off':<14}{signoff['power_mw']:>10.2f}" +
+                     "".join(f"{signoff[rail]['mv']:>10.2f}{signoff[rail]['pct']:>8.2f}%" for rail in RAILS))
+    lines.append(signoff["note"] + ".")
+    worst = max(drops["workload"][rail]["pct"] for rail in RAILS)
+    verdict = "within" if worst <= drop_limit else "above"
+    lines.append(f"Full load reads {worst:.2f}% on the worse rail, {verdict} the specification's {drop_limit:g}%. "
+                 "Sign-off's ir check decides the limit.")
+    table = build / "power_ir.txt"
+    table.write_text("\n".join(lines) + "\n")
+    print()
+    print("\n".join(lines))
+    print()
+    say(f"table written to {table}")
 
 
 # Verdict
@@ -458,8 +684,45 @@ def main_run(args, build, odb):
     (build / "results.json").write_text(json.dumps({"results": results, "windows": windows, "source": source,
                                                     "odb": str(odb)}, indent=1))
     failures = evaluate(results, windows, source)
+    if full_load_mw(results) is None:
+        return failures
+
+    # Estimate the SRAMs from each window's enables
+    access_mw, drop_limit = specification()
+    macros = macro_names(results["workload"]["instances"])
+    activity = {}
+    drop_files = {}
+    drop_mw = {}
+    for name in RUNS:
+        activity[name] = sram_activity(build / f"{name}.saif", macros)
+        drop_files[name] = build / f"{name}.drop.tsv"
+        drop_mw[name] = drop_power(results[name]["instances"], activity[name], access_mw, drop_files[name])
+        enabled = sum(macro["enable"] for macro in activity[name].values())
+        say(f"SRAM {name}: {len(macros)} macros, ce_in high {enabled:.4f} macro-windows in all, "
+            f"{drop_mw[name]:.2f} mW into the drop analysis")
+
+    # Analyse the drop of each window
+    say(f"analysing the drop of {', '.join(RUNS)} on {args.jobs} threads")
+    drops = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {name: pool.submit(drop_estimate, args, build, odb, name, drop_files[name], drop_mw[name])
+                   for name in RUNS}
+        for name in RUNS:
+            drops[name] = futures[name].result() | {"power_mw": drop_mw[name]}
+            say(f"drop {name}: " + ", ".join(f"{rail} {drops[name][rail]['mv']:.2f} mV" for rail in RAILS) +
+                f", {drops[name]['seconds']:.0f} s")
+    signoff = signoff_drop(args.signoff_report, odb)
+    _, idle_pct, partial_pct = judge(results, windows)
+    write_table(build, results, windows, activity, drops, signoff, access_mw, drop_limit, (idle_pct, partial_pct))
+    (build / "power_ir.json").write_text(json.dumps({"results": results, "windows": windows, "sram": activity,
+                                                     "drops": drops, "signoff": signoff, "odb": str(odb)},
+                                                    indent=1))
     say(f"finished in {elapsed(start)}")
     return failures
+
+
+def full_load_mw(results):
+    return results["workload"]["cells"][3] if results["workload"]["cells"][3] > 0 else None
 
 
 # Self-test
@@ -467,10 +730,11 @@ def main_run(args, build, odb):
 def self_test(args, build, odb):
     # Reuse the last run on this database, or make one, whatever its verdict
     saved = build / "results.json"
-    if not saved.is_file() or json.loads(saved.read_text()).get("odb") != str(odb):
+    state = json.loads(saved.read_text()) if saved.is_file() else {}
+    if state.get("odb") != str(odb) or "instances" not in state["results"]["workload"]:
         say("no power results for this database yet, running the check first")
         main_run(args, build, odb)
-    state = json.loads(saved.read_text())
+        state = json.loads(saved.read_text())
     selftest = build / "selftest"
     (selftest / "logs").mkdir(parents=True, exist_ok=True)
     source, spef = parasitics(args, build, odb)
@@ -498,7 +762,17 @@ def self_test(args, build, odb):
             caught += 1
         else:
             say(f"self-test: {label}: NOT caught")
-    return caught == len(cases)
+
+    # Give the SRAM estimate activity without the macros
+    say("self-test: SRAM activity without the macro scopes")
+    try:
+        sram_activity(selftest / "idle_cut.saif", macro_names(state["results"]["workload"]["instances"]))
+        say("self-test: SRAM activity without the macro scopes: NOT caught")
+    except CheckError as error:
+        print(f"fail: {error}")
+        say("self-test: SRAM activity without the macro scopes: failed as expected")
+        caught += 1
+    return caught == len(cases) + 1
 
 
 def cut_scopes(saif, cut):
@@ -519,6 +793,10 @@ def main():
     parser.add_argument("--cells", default="build/sim_cells/asap7_cells.v")
     parser.add_argument("--spef", help="parasitics to read instead of extracting them")
     parser.add_argument("--build", default="build/power")
+    parser.add_argument("--sources", default="signoff/ppf.power.toml",
+                        help="the drop analysis's feed points, which must match the database's grid")
+    parser.add_argument("--signoff-report", default="build/signoff/ppf/report.json",
+                        help="sign-off's report, whose ir figures are shown beside the flow's")
     parser.add_argument("--placement-parasitics", action="store_true",
                         help="accept a database without routing and estimate its wires (development only)")
     parser.add_argument("--selftest", action="store_true")

@@ -55,6 +55,7 @@ if {$widest <= 100} {
 # The activity file carries the same mapping, so every name still matches. Clock buffers carry an escaped '/'
 # from the net that they were built for, which maps the same way.
 set renamed 0
+set original_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[string first / $name] >= 0} {
@@ -62,6 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst rename $new_name]} {
       error "power: cannot rename $name to $new_name"
     }
+    dict set original_names $new_name $name
     incr renamed
   }
 }
@@ -75,3 +77,25 @@ report_activity_annotation -report_unannotated > $::env(POWER_REPORT).unannotate
 # Report
 report_power -digits 6 > $::env(POWER_REPORT)
 puts "power: report written to $::env(POWER_REPORT)"
+
+# Write each instance's power for the drop analysis
+# Names go back to the database's own, without escapes, as in sign-off's power/instances.tsv.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  array set scene_keys {}
+  set scene [sta::parse_scene scene_keys]
+  set out [open $::env(POWER_INSTANCES).new w]
+  puts $out "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  set count 0
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $original_names $name]} {
+      set name [dict get $original_names $name]
+    }
+    set figures [sta::instance_power $inst $scene]
+    puts $out "[string map {\\ {}} $name]\t[get_property $inst ref_name]\t[join [lrange $figures 0 3] \t]"
+    incr count
+  }
+  close $out
+  file rename -force $::env(POWER_INSTANCES).new $::env(POWER_INSTANCES)
+  puts "power: $count instances written to $::env(POWER_INSTANCES)"
+}

@@ -1,4 +1,4 @@
-# Power ratios on the routed block
+# Power and drop on the routed block
 
 PYTHON        ?= python3
 POWER_ODB     ?= build/flow/results/asap7/ppf/base/6_final.odb
@@ -6,14 +6,17 @@ POWER_NETLIST ?= build/flow/results/asap7/ppf/base/6_final.v
 POWER_CELLS   ?= build/sim_cells/asap7_cells.v
 POWER_BUILD   ?= build/power
 POWER_JOBS    ?= 3
+POWER_SOURCES ?= signoff/ppf.power.toml
+POWER_SIGNOFF ?= build/signoff/ppf/report.json
 POWER_ARGS    ?=
 
 POWER = $(PYTHON) scripts/power.py --odb $(POWER_ODB) --netlist $(POWER_NETLIST) --cells $(POWER_CELLS) \
-	--build $(POWER_BUILD) --jobs $(POWER_JOBS) $(POWER_ARGS)
+	--build $(POWER_BUILD) --jobs $(POWER_JOBS) --sources $(POWER_SOURCES) \
+	--signoff-report $(POWER_SIGNOFF) $(POWER_ARGS)
 
 .PHONY: power power-selftest power-window-selftest
 
-# Simulate idle, partial and full load on the netlist and compare their power
+# Simulate idle, partial and full load on the netlist, and report their power and drop
 power: $(POWER_CELLS)
 	$(POWER)
 
