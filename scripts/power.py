@@ -469,6 +469,8 @@ def drop_power(instances, activity, access_mw, target):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
                 raise CheckError(f"cannot read this line of {instances}: {line.strip()}")
+            # Undo the renaming of power.tcl where the session kept it
+            fields[0] = fields[0].replace("..", "/")
             watts = float(fields[5])
             if fields[0] in activity:
                 watts += access_mw * 1e-3 * activity[fields[0]]["enable"]
