@@ -174,19 +174,98 @@ the block leaves.
    * - power used by the drop check (``power_mw``, ``runs/signoff.csv``)
      - 136.9 mW, an estimate, since the SRAMs' power comes from the
        configured 3 mW a macro and their typical-only Liberty view
-   * - standard-cell power at full load (``make power``, typical corner)
-     - 57.392 mW
-   * - idle
-     - 2.833 mW of standard cells (4.94% of full load), SRAMs 4.5 mW
-       (estimate)
-   * - partial load
-     - 15.750 mW of standard cells (27.44% of full load), SRAMs 39.5 mW
-       (estimate)
-   * - full load, SRAMs
-     - 39.5 mW (estimate)
 
 The drop check fails, so the block does not yet leave you any share of the
 limit.
+
+Power and IR
+~~~~~~~~~~~~
+
+``make power`` gives the power and the static drop of each of the three
+windows of the power bench on the routed database, at the typical corner with
+the final SPEF. The figures below come from r10's routed database (the
+ECO-stage rerun of ``6_final``, which still has r10's grid, not that of
+``bb0a447``) with ``make power`` at ``0f1f61c``. Because the grid is r10's,
+the run was given r10's feed points (``POWER_SOURCES``). The table is written
+to ``build/power/power_ir.txt``.
+
+.. list-table:: Power in mW (SRAM columns are estimates)
+   :header-rows: 1
+
+   * - window
+     - cycles
+     - internal
+     - switching
+     - leakage
+     - standard cells
+     - SRAM, Liberty
+     - SRAM, access
+     - total
+     - ratio (limit)
+   * - idle
+     - 16,000
+     - 1.743
+     - 0.757
+     - 0.333
+     - 2.833
+     - 4.495
+     - 0.000
+     - 7.328
+     - 4.98% (15%)
+   * - partial load
+     - 17,598
+     - 10.034
+     - 5.403
+     - 0.313
+     - 15.750
+     - 39.466
+     - 0.118
+     - 55.334
+     - 27.71% (45%)
+   * - full load
+     - 50,000
+     - 38.369
+     - 18.206
+     - 0.273
+     - 56.848
+     - 39.460
+     - 0.314
+     - 96.622
+     - 
+
+The ratios are standard-cell power against full load, and both pass. The
+SRAM has only a typical-only abstract, so both SRAM columns are estimates.
+"SRAM, Liberty" is what the abstract's view gives for its clock pin and
+leakage. "SRAM, access" is 3 mW a macro times the share of the window in
+which its ``ce_in`` is high, as the specification gives for a macro accessed
+every cycle. Note that the macros are enabled in only 0.3% to 0.9% of the
+full-load window, while their clock pins toggle in every cycle, so the
+abstract's clock figure is most of the SRAM power. The share with ``we_in``
+high is written out for each macro as well, but it does not change the
+estimate.
+
+.. list-table:: Static drop at the worst pin
+   :header-rows: 1
+
+   * - source
+     - power
+     - VDD
+     - VSS
+   * - sign-off's ir check, r10's whole run
+     - 136.9 mW
+     - 2.95% (20.7 mV)
+     - 2.93% (20.5 mV)
+
+The flow's drop rows for the three windows were still running when this
+section was written, so they are not given here yet.
+
+The flow's drop figures come from ``scripts/ir_estimate.py`` with each
+window's instance power, the access estimate included. Sign-off's ir check
+adds the full 3 mW to every macro, whatever its enables, and it ran on the
+database of r10's whole sign-off run, before the ECO-stage rerun, so its
+figure is not the same case as the full-load row. The flow's analyzer also
+reads about 5% below sign-off on the same case (section "Power grid" of the
+plan). Only sign-off's ir check decides the limit of 2.4%.
 
 Clocks and resets
 -----------------
