@@ -238,7 +238,7 @@ SRAM has only a typical-only abstract, so both SRAM columns are estimates.
 "SRAM, Liberty" is what the abstract's view gives for its clock pin and
 leakage. "SRAM, access" is 3 mW a macro times the share of the window in
 which its ``ce_in`` is high, as the specification gives for a macro accessed
-every cycle. Note that the macros are enabled in only 0.3% to 0.9% of the
+every cycle. Note that the macros are enabled in only 0.3% to 1.1% of the
 full-load window, while their clock pins toggle in every cycle, so the
 abstract's clock figure is most of the SRAM power. The share with ``we_in``
 high is written out for each macro as well, but it does not change the
@@ -255,15 +255,33 @@ estimate.
      - 136.9 mW
      - 2.95% (20.7 mV)
      - 2.93% (20.5 mV)
+   * - flow's analyzer, idle
+     - 7.33 mW
+     - 0.66% (4.64 mV)
+     - 0.61% (4.27 mV)
+   * - flow's analyzer, partial load
+     - 55.33 mW
+     - 1.85% (13.0 mV)
+     - 1.81% (12.7 mV)
+   * - flow's analyzer, full load
+     - 96.62 mW
+     - 2.18% (15.2 mV)
+     - 2.13% (14.9 mV)
 
-The flow's drop rows for the three windows were still running when this
-section was written, so they are not given here yet.
+The flow's rows were made with ``e6453fb``, which maps the power session's
+instance names back to the database's. The first ``make power`` at
+``0f1f61c`` stopped at the drop step because 66,609 names did not match.
+After the fix, the drop step was run on that run's power files by calling
+the same functions of ``scripts/power.py``, and ``make power`` has not yet
+been run again as a whole.
 
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
 window's instance power, the access estimate included. Sign-off's ir check
 adds the full 3 mW to every macro, whatever its enables, and it ran on the
 database of r10's whole sign-off run, before the ECO-stage rerun, so its
-figure is not the same case as the full-load row. The flow's analyzer also
+figure is not the same case as the full-load row. Note that the full-load
+row is below 2.4% mainly because the SRAMs get their access estimate (0.31 mW
+in all) in place of sign-off's 42 mW. The flow's analyzer also
 reads about 5% below sign-off on the same case (section "Power grid" of the
 plan). Only sign-off's ir check decides the limit of 2.4%.
 
