@@ -231,7 +231,7 @@ to ``build/power/power_ir.txt``.
      - 39.460
      - 0.314
      - 96.622
-     - 
+     - (reference)
 
 The ratios are standard-cell power against full load, and both pass. The
 SRAM has only a typical-only abstract, so both SRAM columns are estimates.
