@@ -135,7 +135,11 @@ with a line that starts ``POWER WINDOW ERROR``, which fails ``make power``.
        ``apb_clk`` keeps running, and no SRAM chip enable is high
 
 The SRAM rule watches ``ce_in`` of every ``fakeram_256x128`` instance through
-a module that the power bench binds into the macro model.
+a module that the power bench binds into the macro model. The same module
+counts the accesses, the cycles in which ``ce_in`` is high at a rising edge of
+the macro's clock, and the window's closing line gives their sum. ``make
+power`` requires the activity file to have the chip enables high for that many
+cycles, within two cycles a macro.
 
 ``make power-window-selftest`` builds the power bench around the RTL and runs
 the three windows, which must close with every rule met. It then gives each

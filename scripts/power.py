@@ -66,11 +66,19 @@ def need_file(path, what):
     return Path(path)
 
 
-def libraries():
+def library_folder():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckError("FLOW_HOME is not set")
-    folder = Path(flow_home) / "platforms/asap7/lib/NLDM"
+    return Path(flow_home) / "platforms/asap7/lib/NLDM"
+
+
+def sram_library():
+    return need_file(library_folder() / f"{SRAM_CELL}.lib", "SRAM Liberty")
+
+
+def libraries():
+    folder = library_folder()
     found = []
     for vt in ["LVT", "SLVT"]:
         for pattern in LIBRARY_PATTERNS:
@@ -78,7 +86,7 @@ def libraries():
             if len(matches) != 1:
                 raise CheckError(f"expected one Liberty file for {pattern.format(vt=vt)}, found {len(matches)}")
             found.append(matches[0])
-    found.append(str(need_file(folder / "fakeram_256x128.lib", "SRAM Liberty")))
+    found.append(str(sram_library()))
     return found
 
 
@@ -209,15 +217,15 @@ def run_bench(binary, build, name, timeout):
 
 def read_run_log(log, name, status):
     text = log.read_text(errors="replace")
-    closed = re.search(r"^POWER WINDOW CLOSED run \S+ cycle \d+ beat \d+ at \d+ ps, (\d+) cycles, (\d+) beats",
-                       text, re.MULTILINE)
+    closed = re.search(r"^POWER WINDOW CLOSED run \S+ cycle \d+ beat \d+ at \d+ ps, (\d+) cycles, (\d+) beats, "
+                       r"(\d+) SRAM accesses", text, re.MULTILINE)
     errors = [line for line in text.splitlines() if "ERROR" in line or "%Error" in line or "BENCH FAIL" in line]
     if errors:
         line = errors[0]
         raise CheckError(f"run {name} failed: {line.strip()} (see {log})")
     if status != 0 or not closed:
         raise CheckError(f"run {name} ended without closing its power window (exit {status}, see {log})")
-    return {"cycles": int(closed.group(1)), "beats": int(closed.group(2))}
+    return {"cycles": int(closed.group(1)), "beats": int(closed.group(2)), "accesses": int(closed.group(3))}
 
 
 # Activity files
@@ -297,7 +305,10 @@ def fix_activity(raw, fixed, cycles):
 
 def parasitics(args, build, odb):
     if args.spef:
-        return "spef", need_file(args.spef, "SPEF")
+        spef = need_file(args.spef, "SPEF")
+        if spef.stat().st_mtime < odb.stat().st_mtime:
+            raise CheckError(f"{spef} is older than {odb}, so it may not be this database's")
+        return "spef", spef
     flow_spef = odb.with_suffix(".spef")
     if flow_spef.is_file() and flow_spef.stat().st_mtime >= odb.stat().st_mtime:
         return "spef", flow_spef
@@ -400,14 +411,49 @@ def parse_power(report, name):
 
 # SRAM estimate
 
-def specification():
+def drop_limit():
     limits = tomllib.loads((ROOT / "signoff/ppf.limits.toml").read_text())
     try:
-        access_mw = float(limits["power"]["macro_mw"][SRAM_CELL])
-        drop_limit = float(limits["limits"]["ir_drop_pct"])
+        return float(limits["limits"]["ir_drop_pct"])
     except (KeyError, TypeError, ValueError):
-        raise CheckError(f"signoff/ppf.limits.toml gives no macro_mw for {SRAM_CELL} or no ir_drop_pct")
-    return access_mw, drop_limit
+        raise CheckError("signoff/ppf.limits.toml gives no ir_drop_pct")
+
+
+def liberty_group(text, head, path):
+    # Return the body of the first group that starts with head, braces matched
+    match = re.search(head + r"\s*\{", text)
+    if not match:
+        raise CheckError(f"{path} has no group {head}")
+    depth = 0
+    for index in range(match.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[match.end():index]
+    raise CheckError(f"group {head} of {path} has no end")
+
+
+def clock_energy_pj():
+    # Read the abstract's energy for one clock cycle, a rise and a fall of its clock pin
+    path = sram_library()
+    text = path.read_text(errors="replace")
+    if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text) or \
+            not re.search(r'voltage_unit\s*:\s*"1V"', text):
+        raise CheckError(f"{path} gives its energy in other units than 1 pF times 1 V squared")
+    cell = liberty_group(text, rf"cell\s*\(\s*\"?{SRAM_CELL}\"?\s*\)", path)
+    clock = liberty_group(cell, r"pin\s*\(\s*clk\s*\)", path)
+    energy = 0.0
+    for edge in ["rise_power", "fall_power"]:
+        tables = re.findall(edge + r"\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]*)\"", clock)
+        if len(tables) != 1:
+            raise CheckError(f"the clock pin of {path} has {len(tables)} {edge} tables, not one")
+        values = {float(value) for value in tables[0].split(",")}
+        if len(values) != 1:
+            raise CheckError(f"the clock pin's {edge} in {path} depends on the slew ({tables[0]})")
+        energy += values.pop()
+    return energy
 
 
 def macro_names(instances):
@@ -417,7 +463,7 @@ def macro_names(instances):
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             if len(fields) == 6 and fields[1] == SRAM_CELL:
-                names.append(fields[0])
+                names.append(fields[0].replace("..", "/"))
     if not names:
         raise CheckError(f"{instances} has no {SRAM_CELL} instance")
     return names
@@ -460,8 +506,23 @@ def sram_activity(saif, macros):
     return activity
 
 
-def drop_power(instances, activity, access_mw, target):
-    # Add each macro's access estimate to its own Liberty power
+def sram_estimate(result, activity, window, energy_pj, name):
+    # Count the accesses twice: from the activity file, and as the bench counted them at the macros' clocks.
+    # Each macro may differ by one cycle at either end of the window.
+    accesses = sum(macro["enable"] for macro in activity.values()) * window["cycles"]
+    if abs(accesses - window["accesses"]) > 2 * len(activity):
+        raise CheckError(f"{name}: the activity file has the chip enables high for {accesses:.0f} macro cycles, "
+                         f"but the bench counted {window['accesses']} accesses")
+    window_ns = window["cycles"] * period_ns()
+    leakage = result["macro"][2]
+    return {"accesses": window["accesses"], "activity_accesses": accesses, "clocked_mw": result["macro"][3],
+            "access_mw": energy_pj * window["accesses"] / window_ns + leakage, "leakage_mw": leakage}
+
+
+def drop_power(instances, target):
+    # Give the drop analysis each instance's power under the database's own name
+    # The session renamed every instance with '/' in its name, and STA's escaped names can miss the map
+    # that power.tcl keeps to undo it, so '..' goes back to '/' here as well.
     total = 0.0
     with open(instances) as source, open(target, "w") as out:
         out.write(next(source))
@@ -469,13 +530,8 @@ def drop_power(instances, activity, access_mw, target):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
                 raise CheckError(f"cannot read this line of {instances}: {line.strip()}")
-            # Undo the renaming of power.tcl where the session kept it
             fields[0] = fields[0].replace("..", "/")
-            watts = float(fields[5])
-            if fields[0] in activity:
-                watts += access_mw * 1e-3 * activity[fields[0]]["enable"]
-                fields[5] = repr(watts)
-            total += watts
+            total += float(fields[5])
             out.write("\t".join(fields) + "\n")
     return total * 1e3
 
@@ -490,7 +546,8 @@ def drop_estimate(args, build, odb, name, power_file, expected_mw):
     log = build / f"logs/{name}.ir.log"
     output = build / f"logs/{name}.ir.out"
     command = [sys.executable, str(ROOT / "scripts/ir_estimate.py"), "--odb", str(odb), "--power", str(power_file),
-               "--sources", str(need_file(args.sources, "feed point file")), "--no-macro-mw", "--threads", "1",
+               "--sources", str(need_file(args.sources, "feed point file")), "--no-macro-mw",
+               "--threads", str(max(1, args.jobs // args.sessions)),
                "--log", str(log)]
     start = time.time()
     run_logged(command, output, args.timeout)
@@ -550,26 +607,30 @@ def signoff_drop(report, odb):
 
 # Power and drop table
 
-def write_table(build, results, windows, activity, drops, signoff, access_mw, drop_limit, ratios):
-    idle_pct, partial_pct = ratios
+def write_table(build, results, windows, activity, sram, drops, signoff, energy_pj, limit, ratios, spef):
     lines = []
-    lines.append("Power at the typical corner (TT, 0.70 V, 25 C) with the final SPEF, in mW")
+    lines.append(f"Power at the typical corner (TT, 0.70 V, 25 C) with the parasitics of {spef}, in mW")
     lines.append(f"{'window':<14}{'cycles':>8}{'internal':>10}{'switching':>11}{'leakage':>9}{'cells':>9}"
-                 f"{'SRAM lib':>10}{'SRAM acc':>10}{'total':>9}{'ratio':>9}{'limit':>7}")
+                 f"{'SRAM':>9}{'total':>9}{'ratio':>9}{'limit':>7}")
     limits = {"idle": IDLE_LIMIT_PCT, "partial": PARTIAL_LIMIT_PCT}
-    ratio = {"idle": idle_pct, "partial": partial_pct}
     for name in RUNS:
         internal, switching, leakage, cells = results[name]["cells"]
-        library = results[name]["macro"][3]
-        access = sum(access_mw * macro["enable"] for macro in activity[name].values())
-        share = f"{ratio[name]:.2f}%" if name in ratio else "-"
-        limit = f"{limits[name]:g}%" if name in limits else "-"
+        memory = sram[name]["clocked_mw"]
+        share = f"{ratios[name]:.2f}%" if name in ratios else "-"
+        limit_text = f"{limits[name]:g}%" if name in limits else "-"
         lines.append(f"{LABELS[name]:<14}{windows[name]['cycles']:>8}{internal:>10.3f}{switching:>11.3f}"
-                     f"{leakage:>9.3f}{cells:>9.3f}{library:>10.3f}{access:>10.3f}{cells + library + access:>9.3f}"
-                     f"{share:>9}{limit:>7}")
-    lines.append("Ratios are standard-cell power against full load. Both SRAM columns are estimates: 'SRAM lib' is")
-    lines.append(f"the typical-only abstract's Liberty (clock pin and leakage), 'SRAM acc' is {access_mw:g} mW a macro")
-    lines.append("times the share of the window with ce_in high.")
+                     f"{leakage:>9.3f}{cells:>9.3f}{memory:>8.3f}*{cells + memory:>9.3f}{share:>9}{limit_text:>7}")
+    lines.append("The ratios are standard-cell power against full load. * SRAM figures are estimates from the")
+    lines.append(f"typical-only abstract of {SRAM_CELL}.")
+    lines.append("")
+    lines.append(f"SRAM estimates, in mW. The abstract puts the macro's whole dynamic energy ({energy_pj:.2f} pJ a cycle)")
+    lines.append("on its clock pin, whatever ce_in is, so the SRAM column above charges an access in every clocked")
+    lines.append("cycle. Charged only for the accesses that the bench counted, with the same leakage, it reads lower.")
+    lines.append(f"{'window':<14}{'accesses':>10}{'in activity':>13}{'clocked':>10}{'by access':>11}{'leakage':>9}")
+    for name in RUNS:
+        lines.append(f"{LABELS[name]:<14}{sram[name]['accesses']:>10}{sram[name]['activity_accesses']:>13.0f}"
+                     f"{sram[name]['clocked_mw']:>9.3f}*{sram[name]['access_mw']:>10.3f}*"
+                     f"{sram[name]['leakage_mw']:>8.3f}*")
     lines.append("")
     lines.append("SRAM activity, share of the window with the pin high")
     lines.append(f"{'macro':<36}" + "".join(f"{LABELS[name] + ' ce':>17}{'we':>7}" for name in RUNS))
@@ -577,7 +638,7 @@ def write_table(build, results, windows, activity, drops, signoff, access_mw, dr
         lines.append(f"{macro:<36}" + "".join(f"{activity[name][macro]['enable']:>17.4f}"
                                               f"{activity[name][macro]['write']:>7.4f}" for name in RUNS))
     lines.append("")
-    lines.append(f"Static drop, flow's analyzer (scripts/ir_estimate.py) with each window's instance power")
+    lines.append("Static drop, flow's analyzer (scripts/ir_estimate.py) with each window's total power")
     lines.append(f"{'window':<14}{'power mW':>10}" + "".join(f"{rail + ' mV':>10}{rail + ' %':>9}" for rail in RAILS))
     for name in RUNS:
         lines.append(f"{LABELS[name]:<14}{drops[name]['power_mw']:>10.2f}" +
@@ -587,8 +648,8 @@ def write_table(build, results, windows, activity, drops, signoff, access_mw, dr
                      "".join(f"{signoff[rail]['mv']:>10.2f}{signoff[rail]['pct']:>8.2f}%" for rail in RAILS))
     lines.append(signoff["note"] + ".")
     worst = max(drops["workload"][rail]["pct"] for rail in RAILS)
-    verdict = "within" if worst <= drop_limit else "above"
-    lines.append(f"Full load reads {worst:.2f}% on the worse rail, {verdict} the specification's {drop_limit:g}%. "
+    verdict = "within" if worst <= limit else "above"
+    lines.append(f"Full load reads {worst:.2f}% on the worse rail, {verdict} the specification's {limit:g}%. "
                  "Sign-off's ir check decides the limit.")
     table = build / "power_ir.txt"
     table.write_text("\n".join(lines) + "\n")
@@ -675,9 +736,9 @@ def main_run(args, build, odb):
         say(f"activity {name}: {nets} nets over {window} ps")
 
     source, spef = parasitics(args, build, odb)
-    say(f"computing power with {source} parasitics")
+    say(f"computing power with {source} parasitics, {args.sessions} sessions at a time")
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.sessions) as pool:
         futures = {name: pool.submit(report_power, args, build, odb, source, spef, build / f"{name}.saif", name)
                    for name in RUNS}
         for name in RUNS:
@@ -690,23 +751,25 @@ def main_run(args, build, odb):
         return failures
 
     # Estimate the SRAMs from each window's enables
-    access_mw, drop_limit = specification()
+    energy_pj = clock_energy_pj()
     macros = macro_names(results["workload"]["instances"])
     activity = {}
+    sram = {}
     drop_files = {}
     drop_mw = {}
     for name in RUNS:
         activity[name] = sram_activity(build / f"{name}.saif", macros)
+        sram[name] = sram_estimate(results[name], activity[name], windows[name], energy_pj, name)
         drop_files[name] = build / f"{name}.drop.tsv"
-        drop_mw[name] = drop_power(results[name]["instances"], activity[name], access_mw, drop_files[name])
-        enabled = sum(macro["enable"] for macro in activity[name].values())
-        say(f"SRAM {name}: {len(macros)} macros, ce_in high {enabled:.4f} macro-windows in all, "
-            f"{drop_mw[name]:.2f} mW into the drop analysis")
+        drop_mw[name] = drop_power(results[name]["instances"], drop_files[name])
+        say(f"SRAM {name}: {len(macros)} macros, {sram[name]['accesses']} accesses counted by the bench, "
+            f"{sram[name]['activity_accesses']:.0f} in the activity file, {sram[name]['clocked_mw']:.3f} mW clocked, "
+            f"{sram[name]['access_mw']:.3f} mW by access")
 
     # Analyse the drop of each window
-    say(f"analysing the drop of {', '.join(RUNS)} on {args.jobs} threads")
+    say(f"analysing the drop of {', '.join(RUNS)}, {args.sessions} sessions at a time")
     drops = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.sessions) as pool:
         futures = {name: pool.submit(drop_estimate, args, build, odb, name, drop_files[name], drop_mw[name])
                    for name in RUNS}
         for name in RUNS:
@@ -715,10 +778,11 @@ def main_run(args, build, odb):
                 f", {drops[name]['seconds']:.0f} s")
     signoff = signoff_drop(args.signoff_report, odb)
     _, idle_pct, partial_pct = judge(results, windows)
-    write_table(build, results, windows, activity, drops, signoff, access_mw, drop_limit, (idle_pct, partial_pct))
-    (build / "power_ir.json").write_text(json.dumps({"results": results, "windows": windows, "sram": activity,
-                                                     "drops": drops, "signoff": signoff, "odb": str(odb)},
-                                                    indent=1))
+    write_table(build, results, windows, activity, sram, drops, signoff, energy_pj, drop_limit(),
+                {"idle": idle_pct, "partial": partial_pct}, spef or "placement")
+    (build / "power_ir.json").write_text(json.dumps({"results": results, "windows": windows, "sram": sram,
+                                                     "activity": activity, "drops": drops, "signoff": signoff,
+                                                     "energy_pj": energy_pj, "odb": str(odb)}, indent=1))
     say(f"finished in {elapsed(start)}")
     return failures
 
@@ -730,32 +794,28 @@ def full_load_mw(results):
 # Self-test
 
 def self_test(args, build, odb):
-    # Reuse the last run on this database, or make one, whatever its verdict
-    saved = build / "results.json"
+    # Reuse the last whole run on this database, or make one, whatever its verdict
+    saved = build / "power_ir.json"
     state = json.loads(saved.read_text()) if saved.is_file() else {}
-    if state.get("odb") != str(odb) or "instances" not in state["results"]["workload"]:
-        say("no power results for this database yet, running the check first")
+    if state.get("odb") != str(odb) or "accesses" not in state["windows"]["idle"]:
+        say("no whole power run on this database yet, running the check first")
         main_run(args, build, odb)
+        if not saved.is_file():
+            raise CheckError("the check stopped before its drop analysis, so the self-test has nothing to use")
         state = json.loads(saved.read_text())
     selftest = build / "selftest"
     (selftest / "logs").mkdir(parents=True, exist_ok=True)
     source, spef = parasitics(args, build, odb)
-
-    # Bad idle activity: the full-load run's, one without the cell scopes, and none
-    cases = [
-        ("full-load activity as idle", build / "workload.saif", "idle ratio"),
-        ("activity without cell scopes", selftest / "idle_cut.saif", "annotates"),
-        ("missing activity file", selftest / "absent.saif", "missing"),
-    ]
-    cut_scopes(build / "idle.saif", selftest / "idle_cut.saif")
     caught = 0
-    for label, saif, expected in cases:
+    total = 0
+
+    # Run one bad case, which must fail with the expected message
+    def attempt(label, expected, action):
+        nonlocal caught, total
+        total += 1
         say(f"self-test: {label}")
-        results = dict(state["results"])
         try:
-            need_file(saif, "activity file")
-            results["idle"] = report_power(args, selftest, odb, source, spef, saif, "idle")
-            failures = evaluate(results, state["windows"], source, figures=False)
+            failures = action()
         except CheckError as error:
             failures = [str(error)]
             print(f"fail: {error}")
@@ -765,16 +825,39 @@ def self_test(args, build, odb):
         else:
             say(f"self-test: {label}: NOT caught")
 
-    # Give the SRAM estimate activity without the macros
-    say("self-test: SRAM activity without the macro scopes")
-    try:
-        sram_activity(selftest / "idle_cut.saif", macro_names(state["results"]["workload"]["instances"]))
-        say("self-test: SRAM activity without the macro scopes: NOT caught")
-    except CheckError as error:
-        print(f"fail: {error}")
-        say("self-test: SRAM activity without the macro scopes: failed as expected")
-        caught += 1
-    return caught == len(cases) + 1
+    # Give the idle window bad activity: the full-load run's, one without the cell scopes, and none
+    def idle_power(saif):
+        need_file(saif, "activity file")
+        results = dict(state["results"])
+        results["idle"] = report_power(args, selftest, odb, source, spef, saif, "idle")
+        return evaluate(results, state["windows"], source, figures=False)
+
+    cut_scopes(build / "idle.saif", selftest / "idle_cut.saif")
+    attempt("full-load activity as idle", "idle ratio", lambda: idle_power(build / "workload.saif"))
+    attempt("activity without cell scopes", "annotates", lambda: idle_power(selftest / "idle_cut.saif"))
+    attempt("missing activity file", "missing", lambda: idle_power(selftest / "absent.saif"))
+
+    # Give the SRAM estimate activity without the macros, and full-load enables against the idle window's count
+    macros = macro_names(state["results"]["workload"]["instances"])
+    attempt("SRAM activity without the macro scopes", "no ce_in",
+            lambda: [str(sram_activity(selftest / "idle_cut.saif", macros))])
+    attempt("full-load enables against the idle window's count", "the bench counted",
+            lambda: [str(sram_estimate(state["results"]["idle"], sram_activity(build / "workload.saif", macros),
+                                       state["windows"]["idle"], clock_energy_pj(), "idle"))])
+
+    # Give the drop analysis the session's own names, as before power.py mapped them back
+    def unmapped_drop():
+        power_file = selftest / "unmapped.drop.tsv"
+        with open(build / "workload.drop.tsv") as source_file, open(power_file, "w") as out:
+            out.write(next(source_file))
+            for line in source_file:
+                name, rest = line.split("\t", 1)
+                out.write(name.replace("/", "..") + "\t" + rest)
+        return [str(drop_estimate(args, selftest, odb, "unmapped", power_file, state["drops"]["workload"]["power_mw"]))]
+
+    attempt("drop power under the session's names", "not in", unmapped_drop)
+    say(f"self-test: {caught} of {total} bad cases caught")
+    return caught == total
 
 
 def cut_scopes(saif, cut):
@@ -803,6 +886,8 @@ def main():
                         help="accept a database without routing and estimate its wires (development only)")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--sessions", type=int, default=1,
+                        help="OpenROAD sessions at once, each holding the whole routed design")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 

@@ -1,18 +1,26 @@
 # Power and drop on the routed block
 
-PYTHON        ?= python3
-POWER_ODB     ?= build/flow/results/asap7/ppf/base/6_final.odb
-POWER_NETLIST ?= build/flow/results/asap7/ppf/base/6_final.v
-POWER_CELLS   ?= build/sim_cells/asap7_cells.v
-POWER_BUILD   ?= build/power
-POWER_JOBS    ?= 3
-POWER_SOURCES ?= signoff/ppf.power.toml
-POWER_SIGNOFF ?= build/signoff/ppf/report.json
-POWER_ARGS    ?=
+PYTHON         ?= python3
 
-POWER = $(PYTHON) scripts/power.py --odb $(POWER_ODB) --netlist $(POWER_NETLIST) --cells $(POWER_CELLS) \
-	--build $(POWER_BUILD) --jobs $(POWER_JOBS) --sources $(POWER_SOURCES) \
-	--signoff-report $(POWER_SIGNOFF) $(POWER_ARGS)
+# Build folder that holds the routed database and sign-off's report
+POWER_FROM     ?= build
+POWER_RESULTS  ?= $(POWER_FROM)/flow/results/asap7/ppf/base
+POWER_ODB      ?= $(POWER_RESULTS)/6_final.odb
+POWER_NETLIST  ?= $(POWER_RESULTS)/6_final.v
+POWER_SPEF     ?= $(POWER_RESULTS)/6_final.spef
+POWER_SIGNOFF  ?= $(POWER_FROM)/signoff/ppf/report.json
+POWER_CELLS    ?= build/sim_cells/asap7_cells.v
+POWER_BUILD    ?= build/power
+POWER_SOURCES  ?= signoff/ppf.power.toml
+POWER_JOBS     ?= 2
+POWER_ARGS     ?=
+
+# Run one OpenROAD session at a time, since each holds the whole routed design and its SPEF
+POWER_SESSIONS ?= 1
+
+POWER = $(PYTHON) scripts/power.py --odb $(POWER_ODB) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	--cells $(POWER_CELLS) --build $(POWER_BUILD) --jobs $(POWER_JOBS) --sessions $(POWER_SESSIONS) \
+	--sources $(POWER_SOURCES) --signoff-report $(POWER_SIGNOFF) $(POWER_ARGS)
 
 .PHONY: power power-selftest power-window-selftest
 
@@ -20,7 +28,7 @@ POWER = $(PYTHON) scripts/power.py --odb $(POWER_ODB) --netlist $(POWER_NETLIST)
 power: $(POWER_CELLS)
 	$(POWER)
 
-# Give the check bad idle activity, which it must reject
+# Give the check bad activity, enables and names, which it must reject
 power-selftest: $(POWER_CELLS)
 	$(POWER) --selftest
 

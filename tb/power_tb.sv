@@ -37,6 +37,7 @@ module power_tb;
   longint close_limit = 0;
   longint apb_edges = 0;
   longint sram_enables = 0;
+  longint sram_accesses = 0;
   bit window_done = 1'b0;
   int failures = 0;
 
@@ -106,8 +107,8 @@ module power_tb;
     window_done = 1'b1;
     cycles = cycle - open_cycle;
     share = real'(beats - open_beats) / real'(cycles);
-    $display("POWER WINDOW CLOSED run %s cycle %0d beat %0d at %0d ps, %0d cycles, %0d beats", test_name, cycle,
-             beats, longint'($realtime * 1000.0), cycles, beats - open_beats);
+    $display("POWER WINDOW CLOSED run %s cycle %0d beat %0d at %0d ps, %0d cycles, %0d beats, %0d SRAM accesses",
+             test_name, cycle, beats, longint'($realtime * 1000.0), cycles, beats - open_beats, sram_accesses);
     $display("power window: %0d beats checked, %0d skipped so far, beats in %0.3f of the cycles, %0d APB edges",
              bench.beats_checked, bench.beats_skipped, share, apb_edges);
 
@@ -134,6 +135,12 @@ module power_tb;
       end
     end else
       sram_enables--;
+  endfunction
+
+  // Count the macro cycles with the chip enable high
+  function automatic void sram_clocked(input bit enabled);
+    if (window_open && !window_done && enabled)
+      sram_accesses++;
   endfunction
 
   always @(posedge bench.apb_clk)
@@ -222,6 +229,7 @@ endmodule
 
 // SRAM chip enable monitor, placed in every macro model
 module power_sram_monitor (
+  input logic clk,
   input logic ce_in
 );
 
@@ -233,6 +241,9 @@ module power_sram_monitor (
       power_tb.sram_enable_changed(high);
     end
 
+  always @(posedge clk)
+    power_tb.sram_clocked(ce_in === 1'b1);
+
 endmodule
 
-bind fakeram_256x128 power_sram_monitor sram_monitor (.ce_in(ce_in));
+bind fakeram_256x128 power_sram_monitor sram_monitor (.clk(clk), .ce_in(ce_in));

@@ -49,7 +49,7 @@ check() {
   done
   if [ $# -eq 0 ] && [ "$errors" -eq 0 ] && grep -q "^POWER WINDOW CLOSED" "$log"; then
     echo "PASS  $name: the window closed with every rule met"
-    grep "^power window:" "$log" | sed 's/^/      /'
+    grep "^POWER WINDOW CLOSED\|^power window:" "$log" | sed "s/^/      /"
     passed=$((passed + 1))
   elif [ $# -gt 0 ] && [ ${#missing[@]} -eq 0 ] && [ "$errors" -eq $# ]; then
     echo "PASS  $name: failed on exactly its $# broken rules"
