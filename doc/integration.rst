@@ -183,13 +183,14 @@ Power and IR
 
 ``make power`` gives the power and the static drop of each of the three
 windows of the power bench on the routed database, at the typical corner with
-the final SPEF. The figures below come from r10's routed database (the
+the database's SPEF. The figures below come from r10's routed database (the
 ECO-stage rerun of ``6_final``, which still has r10's grid, not that of
-``bb0a447``) with ``make power`` at ``0f1f61c``. Because the grid is r10's,
-the run was given r10's feed points (``POWER_SOURCES``). The table is written
-to ``build/power/power_ir.txt``.
+``bb0a447``) with ``make power`` at ``40c1438``, run as a whole from the bench
+build to the drop analysis. Because the grid is r10's, the run was given r10's
+feed points (``POWER_SOURCES``). The table is written to
+``build/power/power_ir.txt``.
 
-.. list-table:: Power in mW (SRAM columns are estimates)
+.. list-table:: Power in mW (SRAM figures are estimates)
    :header-rows: 1
 
    * - window
@@ -198,8 +199,7 @@ to ``build/power/power_ir.txt``.
      - switching
      - leakage
      - standard cells
-     - SRAM, Liberty
-     - SRAM, access
+     - SRAM
      - total
      - ratio (limit)
    * - idle
@@ -209,7 +209,6 @@ to ``build/power/power_ir.txt``.
      - 0.333
      - 2.833
      - 4.495
-     - 0.000
      - 7.328
      - 4.98% (15%)
    * - partial load
@@ -219,8 +218,7 @@ to ``build/power/power_ir.txt``.
      - 0.313
      - 15.750
      - 39.466
-     - 0.118
-     - 55.334
+     - 55.216
      - 27.71% (45%)
    * - full load
      - 50,000
@@ -229,20 +227,50 @@ to ``build/power/power_ir.txt``.
      - 0.273
      - 56.848
      - 39.460
-     - 0.314
-     - 96.622
+     - 96.308
      - (reference)
 
 The ratios are standard-cell power against full load, and both pass. The
-SRAM has only a typical-only abstract, so both SRAM columns are estimates.
-"SRAM, Liberty" is what the abstract's view gives for its clock pin and
-leakage. "SRAM, access" is 3 mW a macro times the share of the window in
-which its ``ce_in`` is high, as the specification gives for a macro accessed
-every cycle. Note that the macros are enabled in only 0.3% to 1.1% of the
-full-load window, while their clock pins toggle in every cycle, so the
-abstract's clock figure is most of the SRAM power. The share with ``we_in``
-high is written out for each macro as well, but it does not change the
-estimate.
+SRAM has only a typical-only abstract, so every SRAM figure is an estimate.
+The abstract puts the macro's whole dynamic energy on its clock pin, 1.345 pJ
+on each edge, whatever ``ce_in`` is. The SRAM column therefore charges
+2.69 pJ for every clocked cycle, as if each were an access, and it is what the
+total and the drop analysis use. Charged only for the accesses, the same
+energy gives a much lower figure:
+
+.. list-table:: SRAM estimates in mW
+   :header-rows: 1
+
+   * - window
+     - accesses
+     - clocked
+     - by access
+     - leakage
+   * - idle
+     - 0
+     - 4.495
+     - 1.805
+     - 1.805
+   * - partial load
+     - 693
+     - 39.466
+     - 1.911
+     - 1.805
+   * - full load
+     - 5,227
+     - 39.460
+     - 2.086
+     - 1.805
+
+The accesses are the cycles in which ``ce_in`` is high at a macro's clock
+edge, counted by the power bench and matched against the activity file. The
+line buffers hold only the rows above the current superblock row, so each
+macro is enabled in 0.3% to 1.1% of the full-load window. The test frames are
+512x96, with one superblock boundary in 96 rows. A 4K frame has one in 64
+rows, which should give about 1.5 times as many accesses a cycle (not run). In the idle window the
+clocks of the 13 line-buffer macros are gated, and only the unpacker's macro
+(``u_side_unpack/u_lb_side/u_macro``) is clocked, which the abstract charges
+2.69 mW.
 
 .. list-table:: Static drop at the worst pin
    :header-rows: 1
@@ -260,30 +288,28 @@ estimate.
      - 0.66% (4.64 mV)
      - 0.61% (4.27 mV)
    * - flow's analyzer, partial load
-     - 55.33 mW
-     - 1.85% (13.0 mV)
+     - 55.22 mW
+     - 1.85% (12.9 mV)
      - 1.81% (12.7 mV)
    * - flow's analyzer, full load
-     - 96.62 mW
+     - 96.31 mW
      - 2.18% (15.2 mV)
      - 2.13% (14.9 mV)
 
-The flow's rows were made with ``e6453fb``, which maps the power session's
-instance names back to the database's. The first ``make power`` at
-``0f1f61c`` stopped at the drop step because 66,609 names did not match.
-After the fix, the drop step was run on that run's power files by calling
-the same functions of ``scripts/power.py``, and ``make power`` has not yet
-been run again as a whole.
-
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
-window's instance power, the access estimate included. Sign-off's ir check
-adds the full 3 mW to every macro, whatever its enables, and it ran on the
+window's instance power, the SRAMs at their clocked figure. Sign-off's ir
+check adds 3 mW more to every macro (42 mW in all), and it ran on the
 database of r10's whole sign-off run, before the ECO-stage rerun, so its
-figure is not the same case as the full-load row. Note that the full-load
-row is below 2.4% mainly because the SRAMs get their access estimate (0.31 mW
-in all) in place of sign-off's 42 mW. The flow's analyzer also
-reads about 5% below sign-off on the same case (section "Power grid" of the
-plan). Only sign-off's ir check decides the limit of 2.4%.
+figure is not the same case as the full-load row. The full-load row is below
+2.4% mainly because it lacks those 42 mW. The flow's analyzer also reads about
+5% below sign-off on the same case (section "Power grid" of the plan). Only
+sign-off's ir check decides the limit of 2.4%.
+
+To run it on another build folder, give that folder as ``POWER_FROM``. The
+database, netlist and SPEF are then read from its
+``flow/results/asap7/ppf/base`` (``6_final``), and sign-off's figures from its
+``signoff/ppf/report.json``. The SPEF must be at least as new as the
+database.
 
 Clocks and resets
 -----------------

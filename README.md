@@ -74,8 +74,8 @@ r12 from `799d642`.
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 134,647 synthesized (r10); 133,778 with the registered selects and the names kept (r12) | r10, `315639e`; r12, `fa1894a` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 54.0% placed | r10, `315639e` |
 | static IR drop | 3% at 1.25 x full load (2.4% at full load) | 2.95% on VDD and 2.93% on VSS at full load, fed at the bumps' 176 and 170 points on the M8 and M9 straps. With the grid of `bb0a447` on r10's cells (not a routed database): 1.78% on VDD and 1.66% on VSS | r10, `signoff run` (ir), `315639e`; r11, `signoff run --only ir`, `bb0a447` |
-| idle standard-cell power | at most 15% of full load | 4.98% (2.833 of 56.848 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.50 mW more (estimate) | r10's database, `make power` at `0f1f61c` |
-| partial-load standard-cell power | at most 45% of full load | 27.71% (15.750 of 56.848 mW), same database; SRAMs 39.58 mW more (estimate) | r10's database, `make power` at `0f1f61c` |
+| idle standard-cell power | at most 15% of full load | 4.98% (2.833 of 56.848 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access) | r10's database, `make power` at `40c1438` |
+| partial-load standard-cell power | at most 45% of full load | 27.71% (15.750 of 56.848 mW), same database; SRAMs 39.466 mW more (estimate, as above) | r10's database, `make power` at `40c1438` |
 | bench on the RTL | every run passes | 11 of 11 | r10's whole run, `315639e` |
 | coverage | 90% of lines and branches | passed, in CI from the freeze on | r10's whole run, `315639e` |
 | mutants | 85% of 30, 70% of 20 in control | passed (26 of 30 and 18 of 20), and 26 of 30 and 20 of 20 with the `crowded` run | r10's whole run, `315639e`, and `signoff run --only lock,design,bench,coverage,mutants` on the RTL of `5286efc` with the `crowded` run |
@@ -134,8 +134,9 @@ Other targets:
 | `make clock-report` | insertion delay and skew at the registers and the macros, one corner a session (`CLOCK_STAGE`, default `4_cts`) |
 | `make flow-timing` | worst setup and hold slack, total and missed endpoints of a stage (`STAGE`, default `5_route`) at the slow and the fast corner, timed as sign-off's slack check times them; `TIMING_PATHS` also times a list of paths, which `scripts/worst_paths.py compare` checks against sign-off's slack; `TIMING_SPEF_DIR` reads sign-off's SPEF files |
 | `make scan-shift`, `make four-state` | the scan shift simulation through all 16 chains and the four-state reset simulation, on `NETLIST` (default the final netlist); each has a `-selftest` target |
-| `make power` | power of idle, partial and full load on the routed database (standard cells, SRAM estimates, totals, the two ratios) and the flow's static drop per rail for each window, beside sign-off's ir figures when `build/signoff/ppf/report.json` exists; `POWER_SOURCES` gives feed points for another grid; the power bench checks each window's rules |
+| `make power` | power of idle, partial and full load on the routed database (standard cells, SRAM estimates, totals, the two ratios) and the flow's static drop per rail for each window, beside sign-off's ir figures when that build's `signoff/ppf/report.json` exists; `POWER_FROM` names another build folder to read the database, netlist, SPEF and report from, `POWER_SOURCES` gives feed points for another grid; the power bench checks each window's rules |
 | `make power-window-selftest` | the power bench on the RTL, with each window's rules broken once |
+| `make power-selftest` | `make power`'s checks given bad activity, bad enable counts and unmapped instance names, each of which must fail |
 | `make vt-mix`, `make sources` | the SLVT share of the final netlist, and the drop check's feed points against the final grid |
 | `make signoff` | builds everything to the GDS from a clean checkout, runs `signoff run signoff/ppf.toml` and then the project's own scripts; it runs outside CI |
 
