@@ -73,6 +73,7 @@ def main():
     log = open(args.log, "w") if args.log else None
     drops = {}
     current = None
+    missing = None
     try:
         process = subprocess.Popen(command, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -81,6 +82,9 @@ def main():
                 log.flush()
             if line.startswith("ir_estimate:") or "[ERROR" in line:
                 print(line.rstrip(), flush=True)
+            match = re.match(r"ir_estimate: \d+ instances, \S+ mW, (\d+) names not in the database", line)
+            if match:
+                missing = int(match.group(1))
             match = re.match(r"Net\s+:\s+(\S+)", line)
             if match:
                 current = match.group(1)
@@ -100,6 +104,12 @@ def main():
     failures = 0
     if process.returncode != 0:
         print(f"FAIL: the analyzer stopped with status {process.returncode}")
+        failures += 1
+    if missing is None:
+        print("FAIL: the analyzer loaded no instance power")
+        failures += 1
+    elif missing > 0:
+        print(f"FAIL: {missing} instances of {args.power} are not in the database, so their power is left out")
         failures += 1
     for net in nets:
         if net not in drops or "pct" not in drops[net]:
