@@ -174,19 +174,142 @@ the block leaves.
    * - power used by the drop check (``power_mw``, ``runs/signoff.csv``)
      - 136.9 mW, an estimate, since the SRAMs' power comes from the
        configured 3 mW a macro and their typical-only Liberty view
-   * - standard-cell power at full load (``make power``, typical corner)
-     - 57.392 mW
-   * - idle
-     - 2.833 mW of standard cells (4.94% of full load), SRAMs 4.5 mW
-       (estimate)
-   * - partial load
-     - 15.750 mW of standard cells (27.44% of full load), SRAMs 39.5 mW
-       (estimate)
-   * - full load, SRAMs
-     - 39.5 mW (estimate)
 
 The drop check fails, so the block does not yet leave you any share of the
 limit.
+
+Power and IR
+~~~~~~~~~~~~
+
+``make power`` gives the power and the static drop of each of the three
+windows of the power bench on the routed database, at the typical corner with
+the database's SPEF. The figures below come from r10's routed database (the
+ECO-stage rerun of ``6_final``, which still has r10's grid, not that of
+``bb0a447``) with ``make power`` at ``40c1438``, run as a whole from the bench
+build to the drop analysis. Because the grid is r10's, the run was given r10's
+feed points (``POWER_SOURCES``). The table is written to
+``build/power/power_ir.txt``.
+
+.. list-table:: Power in mW (SRAM figures are estimates)
+   :header-rows: 1
+
+   * - window
+     - cycles
+     - internal
+     - switching
+     - leakage
+     - standard cells
+     - SRAM
+     - total
+     - ratio (limit)
+   * - idle
+     - 16,000
+     - 1.743
+     - 0.757
+     - 0.333
+     - 2.833
+     - 4.495
+     - 7.328
+     - 4.98% (15%)
+   * - partial load
+     - 17,598
+     - 10.034
+     - 5.403
+     - 0.313
+     - 15.750
+     - 39.466
+     - 55.216
+     - 27.71% (45%)
+   * - full load
+     - 50,000
+     - 38.369
+     - 18.206
+     - 0.273
+     - 56.848
+     - 39.460
+     - 96.308
+     - (reference)
+
+The ratios are standard-cell power against full load, and both pass. The
+SRAM has only a typical-only abstract, so every SRAM figure is an estimate.
+The abstract puts the macro's whole dynamic energy on its clock pin, 1.345 pJ
+on each edge, whatever ``ce_in`` is. The SRAM column therefore charges
+2.69 pJ for every clocked cycle, as if each were an access, and it is what the
+total and the drop analysis use. Charged only for the accesses, the same
+energy gives a much lower figure:
+
+.. list-table:: SRAM estimates in mW
+   :header-rows: 1
+
+   * - window
+     - accesses
+     - clocked
+     - by access
+     - leakage
+   * - idle
+     - 0
+     - 4.495
+     - 1.805
+     - 1.805
+   * - partial load
+     - 693
+     - 39.466
+     - 1.911
+     - 1.805
+   * - full load
+     - 5,227
+     - 39.460
+     - 2.086
+     - 1.805
+
+The accesses are the cycles in which ``ce_in`` is high at a macro's clock
+edge, counted by the power bench and matched against the activity file. The
+line buffers hold only the rows above the current superblock row, so each
+macro is enabled in 0.3% to 1.1% of the full-load window. The test frames are
+512x96, with one superblock boundary in 96 rows. A 4K frame has one in 64
+rows, which should give about 1.5 times as many accesses a cycle (not run). In the idle window the
+clocks of the 13 line-buffer macros are gated, and only the unpacker's macro
+(``u_side_unpack/u_lb_side/u_macro``) is clocked, which the abstract charges
+2.69 mW.
+
+.. list-table:: Static drop at the worst pin
+   :header-rows: 1
+
+   * - source
+     - power
+     - VDD
+     - VSS
+   * - sign-off's ir check, r10's whole run
+     - 136.9 mW
+     - 2.95% (20.7 mV)
+     - 2.93% (20.5 mV)
+   * - flow's analyzer, idle
+     - 7.33 mW
+     - 0.66% (4.64 mV)
+     - 0.61% (4.27 mV)
+   * - flow's analyzer, partial load
+     - 55.22 mW
+     - 1.85% (12.9 mV)
+     - 1.81% (12.7 mV)
+   * - flow's analyzer, full load
+     - 96.31 mW
+     - 2.18% (15.2 mV)
+     - 2.13% (14.9 mV)
+
+The flow's drop figures come from ``scripts/ir_estimate.py`` with each
+window's instance power, the SRAMs at their clocked figure. Sign-off's ir
+check adds 3 mW more to every macro (42 mW in all), and it ran on the
+database of r10's whole sign-off run, before the ECO-stage rerun, so its
+figure is not the same case as the full-load row. The full-load row is below
+2.4% mainly because it lacks those 42 mW. The flow's analyzer also reads about
+5% below sign-off on the same case (section "Power grid" of the plan). Only
+sign-off's ir check decides the limit of 2.4%.
+
+To run it on another build folder, give that folder as ``POWER_FROM``. The
+database, netlist and SPEF are then read from its
+``flow/results/asap7/ppf/base`` (``6_final``), and sign-off's figures from its
+``signoff/ppf/report.json``. The SPEF must be at least as new as the
+database.
 
 Clocks and resets
 -----------------

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--sources", default=os.path.join(ROOT, "signoff/ppf.power.toml"))
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff/ppf.limits.toml"))
+    parser.add_argument("--no-macro-mw", action="store_true",
+                        help="the power file already holds the macros' added power")
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--rebuild", action="store_true", help="destroy the supply wires and build flow/pdn.tcl's grid")
     parser.add_argument("--pdn", default=os.path.join(ROOT, "flow/pdn.tcl"))
@@ -39,7 +41,7 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     limit = limits["limits"]["ir_drop_pct"]
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
+    macro_mw = {} if args.no_macro_mw else limits.get("power", {}).get("macro_mw", {})
     nets = args.nets.split(",")
 
     # Write the settings
@@ -71,6 +73,7 @@ def main():
     log = open(args.log, "w") if args.log else None
     drops = {}
     current = None
+    missing = None
     try:
         process = subprocess.Popen(command, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -79,6 +82,9 @@ def main():
                 log.flush()
             if line.startswith("ir_estimate:") or "[ERROR" in line:
                 print(line.rstrip(), flush=True)
+            match = re.match(r"ir_estimate: \d+ instances, \S+ mW, (\d+) names not in the database", line)
+            if match:
+                missing = int(match.group(1))
             match = re.match(r"Net\s+:\s+(\S+)", line)
             if match:
                 current = match.group(1)
@@ -98,6 +104,12 @@ def main():
     failures = 0
     if process.returncode != 0:
         print(f"FAIL: the analyzer stopped with status {process.returncode}")
+        failures += 1
+    if missing is None:
+        print("FAIL: the analyzer loaded no instance power")
+        failures += 1
+    elif missing > 0:
+        print(f"FAIL: {missing} instances of {args.power} are not in the database, so their power is left out")
         failures += 1
     for net in nets:
         if net not in drops or "pct" not in drops[net]:
