@@ -47,8 +47,7 @@
   "bench": {
     "top": "ppf_tb",
     "files": [
-      "tb/ppf_tb.sv",
-      "tb/ppf_checks.sv"
+      "tb/ppf_tb.sv"
     ],
     "inc": [],
     "data": [

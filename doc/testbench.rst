@@ -197,13 +197,16 @@ an assertion error.
 The second check takes its own record of the written strips from the write
 jobs, not from the counters that the reader's interlock compares.
 
-The checkers run wherever the testbench is built on the RTL: ``make bench``
-and sign-off's bench and coverage checks. A netlist has no ``ppf_out`` or
-``ppf_linebuf`` instance to bind to, so the gate-level runs, the power runs
-and sign-off's mutants check, which simulates a flattened netlist of each
-mutant, run without them. ``tb/run_bench.sh`` builds with ``--assert``,
-because Verilator 5.032 leaves assertions out without it. Verilator 5.046,
-which sign-off uses, keeps them by default.
+The checkers run only in the project's own bench runs on the RTL
+(``make bench``, ``tb/run_bench.sh``), which add ``tb/ppf_checks.sv`` to the
+bench files. Sign-off's bench may not reach inside the design (signoff help
+function, section design), and its design check fails on a ``bind`` into an
+RTL module, so ``design.json`` lists only ``tb/ppf_tb.sv``: sign-off's bench,
+coverage and mutants checks run without the checkers. A netlist has no
+``ppf_out`` or ``ppf_linebuf`` instance to bind to, so the gate-level and
+power runs run without them too. ``tb/run_bench.sh`` builds with
+``--assert``, because Verilator 5.032 leaves assertions out without it.
+Verilator 5.046, which sign-off uses, keeps them by default.
 
 Mutant survivors
 ----------------
@@ -245,7 +248,9 @@ With the design checks, on commit ``0979f32``, ``signoff run signoff/ppf.toml
 --only bench,coverage,mutants`` passed all three checks in 1,714 s. The
 mutants check caught 26 of 30 mutants over all modules and 20 of 20 in control
 logic, against bars of 85% and 70%, and left survivors 9, 10, 22 and 26, as it
-did on commit ``dee2553`` before the checks were added. The numbers of the
+did on commit ``dee2553`` before the checks were added. That run had the
+checks in sign-off's bench files; sign-off's design check then failed on the
+two ``bind`` lines (CI of ``9cc7ecc``), and they were taken out of them. The numbers of the
 draw are those of run r10.
 
 Survivor 9 is equivalent. ``row`` is read only where ``pop_row`` is high, by
@@ -275,8 +280,9 @@ leaves open how many beats of an aborted frame reach the port, so no
 port-level test can fail on it. The ``ppf_out`` design check fails on it in
 ``resync`` (at 5,012 ns, when the frame that is one beat short is aborted) and
 passes on the design. Sign-off's mutants check still counts the mutant as a
-survivor, because its flattened netlist has no ``ppf_out`` instance for the
-check to bind to.
+survivor: its flattened netlist has no ``ppf_out`` instance for the check to
+bind to, and the checks are no longer in sign-off's bench files (see Design
+checks).
 
 Survivor 22 is equivalent. The mutant only widens ``rd_lock_deblocked``: for
 a tap group below 32 it drops the group compare, and for a wider frame it

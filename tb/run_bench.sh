@@ -17,6 +17,11 @@ build = Path(sys.argv[1])
 design = json.load(open("design.json"))
 bench = design.get("bench") or {}
 files = list(design["files"]) + list(bench.get("files") or ["tb/ppf_tb.sv"])
+
+# The project's own design checks bind into RTL modules. Sign-off's bench may
+# not reach inside the design (signoff help function, section design), so they
+# are not in design.json's bench files and run only in these bench runs.
+files += ["tb/ppf_checks.sv"]
 incs = list(design.get("inc") or []) + list(bench.get("inc") or [])
 defines = list(design.get("defines") or []) + list(bench.get("defines") or [])
 
