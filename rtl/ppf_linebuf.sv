@@ -371,6 +371,32 @@ module ppf_linebuf (
   logic        fq_push;
   logic        fq_pop;
 
+  // Register the final stream where it enters the line buffer. Its valid
+  // comes from the deringer or the horizontal pass in another part of the
+  // core and decodes the deringed-row write enables, which gate the clocks of
+  // the dr_luma and dr_chroma banks, so it starts here from a flop. The stage
+  // holds one beat and passes one beat a cycle: it takes a beat when it is
+  // empty or when its beat leaves in the same cycle.
+  logic        fr_valid;
+  logic [39:0] fr_data;
+  logic        fin_take;
+
+  assign fin_ready = !rst_q && (!fr_valid || !fq_full);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      fr_valid <= 1'b0;
+    end else if (fin_ready) begin
+      fr_valid <= fin_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fin_valid && fin_ready) begin
+      fr_data <= fin_data;
+    end
+  end
+
   // Select section length and first held beat; the registers lag a change
   // by one cycle, which is safe because every section is at least two beats
   // long and no section holds its first beat
@@ -388,13 +414,13 @@ module ppf_linebuf (
     end
   end
 
-  assign fin_fire    = fin_valid && fin_ready;
+  assign fin_fire    = fr_valid && fin_take;
   assign fin_sec_end = fin_count == fin_len_m1;
   assign fin_held    = !pos_flush_row[FINAL] &&
                        ((fin_plane == 2'd0) ? (fin_count >= fin_lhold) : (fin_count[5:0] >= fin_chold));
   assign fin_trigger = fin_fire && fin_held && fin_sec_end &&
                        ((pos_third[FINAL] == 2'd2) || pos_last_strip[FINAL]);
-  assign fin_ready   = !rst_q && !fq_full;
+  assign fin_take    = !rst_q && !fq_full;
   assign pos_advance[FINAL] = fin_fire && fin_sec_end && (fin_plane == 2'd2);
 
   always_ff @(posedge clk) begin
@@ -430,10 +456,10 @@ module ppf_linebuf (
     if (fq_pop && fq_count == 2'd2) begin
       fq_head <= fq_tail;
     end else if (fq_push && (fq_count == 2'd0 || fq_pop)) begin
-      fq_head <= fin_data;
+      fq_head <= fr_data;
     end
     if (fq_push && fq_count == 2'd1 && !fq_pop) begin
-      fq_tail <= fin_data;
+      fq_tail <= fr_data;
     end
   end
 
@@ -450,13 +476,13 @@ module ppf_linebuf (
   assign dr_luma_we    = fin_fire && fin_held && fin_plane == 2'd0;
   assign dr_chroma_we  = fin_fire && fin_held && fin_plane != 2'd0;
   assign dr_first      = pos_third[FINAL] == 2'd0;
-  assign dr_later_data = dr_first ? '0 : fin_data;
+  assign dr_later_data = dr_first ? '0 : fr_data;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 2; c++) begin
         if (dr_luma_we && fin_count[2:1] == 2'(r) && dr_first && fin_count[0] == 1'(c)) begin
-          dr_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= fin_data;
+          dr_luma[r * 240 + c * BEAT_BITS +: BEAT_BITS] <= fr_data;
         end
       end
       for (int c = 2; c < 6; c++) begin
@@ -466,7 +492,7 @@ module ppf_linebuf (
         end
       end
       if (dr_chroma_we && {fin_plane[1], fin_count[0]} == 2'(r) && dr_first) begin
-        dr_chroma[r * 120 +: BEAT_BITS] <= fin_data;
+        dr_chroma[r * 120 +: BEAT_BITS] <= fr_data;
       end
       for (int c = 1; c < 3; c++) begin
         if (dr_chroma_we && {fin_plane[1], fin_count[0]} == 2'(r) && (pos_third[FINAL] == 2'(c) || dr_first)) begin
