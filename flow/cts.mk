@@ -13,6 +13,9 @@ export PPF_LEAF_SPAN     = 24
 export PPF_BRANCH_FANOUT = 5
 export PPF_BRANCH_SPAN   = 50
 export PPF_TRUNK_TOLERANCE = 15
+# Port registers are brought within this many ps of their clock's mean arrival at the tree stage, 10 ps inside
+# sign-off's 50 ps, for the routed wires (flow/clock_ports.tcl).
+export PPF_PORT_TOLERANCE  = 40
 export CTS_ARGS          = -clk_nets {core_clk apb_clk} -no_insertion_delay -sink_clustering_enable \
 	-repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 

@@ -68,6 +68,10 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
+# Bring the port registers near the mean clock arrival (flow/clock_ports.tcl)
+source [file join [file dirname [info script]] clock_ports.tcl]
+ppf_balance_port_clocks $::env(PPF_PORT_TOLERANCE) { estimate_parasitics -placement }
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1

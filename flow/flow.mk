@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS   = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/pins
 	flow/pdn.tcl flow/check_floorplan_db.tcl
 PLACE_GP_INPUTS    = flow/check_constraints.tcl
 PLACE_INPUTS       = flow/scan_stitch.tcl flow/place_repair.tcl flow/check_place_db.tcl flow/check_constraints.tcl
-CTS_INPUTS         = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/post_cts.tcl
+CTS_INPUTS         = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/post_cts.tcl flow/clock_ports.tcl
 GRT_INPUTS         = flow/fastroute.tcl flow/grt_setup.tcl
 ROUTE_INPUTS       = flow/fastroute.tcl flow/config.mk
 ECO_INPUTS         = flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/parasitics.tcl flow/clock_ports.tcl
