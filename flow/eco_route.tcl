@@ -1,14 +1,13 @@
-# Route the ECO's changes
+# Route the ECO's database
 
 # Load the legalized database
-# flow/eco.tcl repaired it, destroyed the wires of the changed nets and routed them globally.
+# flow/eco.tcl repaired it and routed the changed nets globally.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/parasitics.tcl
 source [file dirname [file normalize [info script]]]/eco_common.tcl
 load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
 set block [ord::get_db_block]
 ppf_escape_names
-ppf_index_rows
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
@@ -18,30 +17,21 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 
-# Route, and again after a pin without access
-# On DRT-1231 the nets of the named pin's cell and of its neighbours lose their wires too, and routing starts over,
-# at most twice.
-for { set attempt 0 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$route_args } message] } {
-    break
+# Route every signal net again from the guides
+# r13's ECO routed only the nets of changed cells and their neighbours (11,561 of 158,512, wires of the rest kept)
+# and stopped in the third routing iteration with DRT-1231 on pins of cells that it had not touched
+# (u_side_unpack/queue[19][56]/D, u_dbk_vert/g_bank[8].beats[2][23]/SI, u_cdef_filter/store[1][1639]/D). A full
+# detailed route from the guides, which the main routing stage and the ECO's incremental global route left on
+# every net, routes the same database without that fault; it costs about an hour at 12 threads.
+set destroyed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  if { $attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
-    utl::error FLW 991 "Detailed routing failed: $message"
-  }
-  set pin_name [string map {\\ {}} $pin_name]
-  set iterm [$block findITerm $pin_name]
-  if { $iterm == "NULL" } {
-    utl::error FLW 992 "Detailed routing failed on $pin_name, which the database does not hold: $message"
-  }
-  set inst [$iterm getInst]
-  set changed_nets [dict create]
-  ppf_add_nets $inst
-  foreach other [ppf_neighbours $inst] {
-    ppf_add_nets $other
-  }
-  ppf_destroy_wires
-  utl::warn FLW 993 "No access point at $pin_name: [dict size $changed_nets] more nets lose their wires and routing starts again"
 }
+utl::info FLW 994 "Destroyed the wires of $destroyed nets; detailed routing starts again from the guides"
+detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

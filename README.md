@@ -63,16 +63,21 @@ From here on, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. The plan gives the rule in its section on
 the RTL freeze.
 
-Three changes have been made since, each cycle-exact on every bench run:
+Four changes have been made since. The first three are cycle-exact on every
+bench run; the fourth adds one cycle of latency at the line buffer's input and
+keeps the rate:
 
 | commit | unit | reason |
 |---|---|---|
 | `fe9a20e` | `u_cfg_sync` | the four-state simulation found `pix_in_ready` unknown after reset, because the core's copy of the APB reset is unknown until two `apb_clk` edges after power-up; a second synchronizer takes `apb_rst_n` from its pin |
 | `5286efc` | `u_cdef_filter` | the worst setup paths after global routing (-319 ps before repair, run r07) end on the position update; the row compares are registered with the step |
 | `799d642` | `u_linebuf` | r10's worst setup path at SS (-387 ps, `dw_part[1]` to `cm_wdata[114]`, 1.1 ns of data delay through a select decoded and fanned out to the SRAM write words); the write-row and beat selects are registered a cycle early, one copy per 40-bit group |
+| `31265ae` | `u_linebuf` | r12's worst setup path on the routed database (-272.4 ps at SS, a clock-gating check): `u_cdef_filter/out_valid` crossed the core and decoded the deringed-row write enables of the bank clock gates in the same cycle; the final stream is registered where it enters the line buffer (one beat, full rate) |
 
-Run r09 was built from the RTL before them, run r10 from `5286efc`, and run
-r12 from `799d642`.
+Run r09 was built from the RTL before them, run r10 from `5286efc`, run r12
+from `799d642`, and run r13 from `31265ae`. After `31265ae` the 12 bench runs
+pass (3.3039 Gsample/s on `workload`), and `signoff run --only
+bench,coverage,mutants` passes, with the same four survivors as before.
 
 ## Targets and results
 
