@@ -73,12 +73,9 @@ reason = "the committed configuration set is held in the APB domain while fetch_
 # The shift mode has no entry: sign-off searches it for no crossing, since it only shifts the scan chains. In scan
 # test, test_mode replaces each synchronized reset by its pin.
 
-# Constant outputs and unread inputs that the register map gives
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[29]", "apb_prdata[31]"]
-reason = "no register has a field in bits 29 or 31, and the ID value 0x50504631 has them at 0; unlisted bits read as 0"
-
+# Unread inputs that the register map gives
+# apb_prdata[29] and [31] were listed as constant outputs. On run r13's netlist (synthesis of ff74338, which keeps
+# flops that load constants) the structure check found no constant output, so that entry matched nothing and failed.
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
