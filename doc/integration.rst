@@ -117,10 +117,11 @@ straps. The grid is built by ``flow/pdn.tcl``.
    * - M7
      - 0.544 um straps at 10.8 um pitch
    * - M8
-     - a VSS and a VDD strap, each 1.6 um wide and 1.2 um apart, under each
-       bump row
+     - a VSS and a VDD strap, each 2.0 um wide and 1.2 um apart, centred on
+       each bump row and at each quarter between rows (12.5 um pitch)
    * - M9
-     - the same pair under each bump column
+     - the same pair centred on each bump column and halfway between columns
+       (25 um pitch)
 
 The macros' supply pins are M4 bars, which the M5 straps over them reach.
 
@@ -135,22 +136,26 @@ all. The bump in column ``c`` and row ``r`` is VDD when ``c + r`` is even, so
 18 bumps are VDD and 17 are VSS, and the south-west bump is VDD. You must place
 the block so that a VDD bump of the SoC's grid lies at its (25, 25) um.
 
-The strap pair of each bump row or column lies beside the bump's centre line,
-VSS on the south or west side. The VDD strap's centre is 0.6 um and the VSS
-strap's centre 2.2 um from the bump's centre line, so the VDD M9 straps are
-centred at x = 25.6 + 50 k um and the VSS M9 straps at x = 22.8 + 50 k um
-(k = 0 to 6), and the M8 straps likewise in y (k = 0 to 4). Every pad
-therefore covers both straps of its row and of its column, and it connects to
-those of its own rail. The east edge of the easternmost M9 strap is at
-x = 326.4 um, west of the keep-out. The M8 pair of the top bump row, which
-runs through the keep-out's rows, ends at the last M7 pair west of the
-keep-out.
+The strap pair of each bump row or column is centred on the bump's centre
+line, VSS on the south or west side: each strap's centre is 1.6 um from that
+line. The final database's LEF abstract (``make views``, run r13) has the VDD
+M9 straps at x = 25.6 to 27.6 + 25 k um and the VSS M9 straps at x = 22.4 to
+24.4 + 25 k um (k = 0 to 13), each from y = 2.151 um to the top of the core;
+every other pair lies under a bump column. Its DEF has the M8 pairs at
+y = 23.4 (VSS) and 26.6 um (VDD) + 12.5 k, and every fourth pair lies under a
+bump row. Every 16 um pad therefore covers both straps of its row and of its
+column, and it connects to those of its own rail. The M8 and M9 straps cross
+the keep-out, which bars M1 to M7 only; the M8 straps of the two top pairs end
+at the easternmost M9 strap of their rail (x = 349.4 um for VSS, 352.6 um for
+VDD), and the others run to x = 353.8 and 354.6 um.
 
 Sign-off's drop check feeds each rail at five points across each of its bumps'
 16 um on its M8 and M9 straps (``scripts/bumps.py``, written into
 ``signoff/ppf.power.toml``). That is 10 points a bump, less 4 M8 points of the
-VDD bump beside the keep-out, where the M8 strap ends short: 176 points for
-VDD and 170 for VSS. ``make sources`` on r10 finds every point on its own
+VDD bump beside the keep-out, which ``scripts/bumps.py`` leaves out: 176
+points for VDD and 170 for VSS. On r13's grid the M8 strap under that bump
+runs on across the keep-out, so the four points are left out with margin: the
+drop check sees fewer feed points than the grid has. ``make sources`` on r10 finds every point on its own
 rail's strap.
 
 Drop and power

@@ -161,8 +161,14 @@ unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ 
 # many on HB cells that drive long wires to the SRAMs, and 22 load misses.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
-# Repair setup, then hold
-if { $setup_worst < 0 } {
+# Repair setup, then hold, with margins for the routing that follows
+# flow/eco_route.tcl routes the repaired database again in full, which moves every path, and repair times the new
+# wires by estimate. In r13 the repair left setup at +2.8 ps and hold at 0, and the routed database then read
+# -31.2 ps of setup at the slow corner (5 endpoints) and -6.5 ps of hold at the fast one (279 endpoints), so the
+# repair aims that far above 0 (ps, the SDC's unit).
+set ::env(SETUP_SLACK_MARGIN) 35
+set ::env(HOLD_SLACK_MARGIN) 7
+if { $setup_worst < $::env(SETUP_SLACK_MARGIN) } {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
