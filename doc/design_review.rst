@@ -7,14 +7,14 @@ failing case that shows it, its severity, the fix that the specification now
 carries (or the reason for none), and the test or run that covers it. Bench
 runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``).
 
-The evidence is run r10 (flow at ``315639e``, RTL of ``5286efc``) unless a row
-says otherwise. In r10's whole sign-off run every bench run passes on the RTL
-(11 of 11) and on the netlists (gatesim, 22 of 22 items). On the routed
-netlist the four-state simulation (``make four-state``) keeps 23 of 23 control
-outputs known in every sampled cycle after reset, and the scan shift
-simulation (``make scan-shift``) shifts 16 of 16 chains. Sign-off's crossing
-check passes. The static drop check ran and fails (row 6), and sign-off's
-slack and clocks checks are open (row 13).
+The evidence is run r13 (RTL of ``31265ae``, flow of ``cd69381`` with the
+ECO routing of ``573c7cd``) unless a row says otherwise. In r13's whole
+sign-off run every bench run passes on the RTL (sign-off's bench check, 16 of
+16 items) and on the netlists (gatesim, 24 of 24 items), and the crossing
+check passes. On the final netlist the four-state simulation (``make
+four-state``) keeps 23 of 23 control outputs known in every sampled cycle
+after reset, and the scan shift simulation (``make scan-shift``) shifts 16 of
+16 chains. Sign-off's slack, clocks and electrical checks are open (row 13).
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,11 @@ Speedwell-PPF integration notes
 You place it unrotated in the SoC floorplan, feed it from the SoC's bumps over
 its own M8 and M9 grid, and connect its streams, registers, clocks, resets and
 scan chains at its edges. The functions behind the ports are in the interface
-specification. The block is not signed off (run r10, flow at ``315639e``, RTL
-of ``5286efc``), and every figure here that is a result comes from that run.
+specification. The block is not signed off. The latest database is run r13's
+(RTL of ``31265ae``, flow of ``cd69381`` with the ECO routing of
+``573c7cd``); a figure here that is a result names its run, and those that
+name r10 (flow at ``315639e``, RTL of ``5286efc``) have not been measured again
+on r13.
 
 Outline
 -------
@@ -570,8 +573,13 @@ the rest of sign-off.
 What is open
 ------------
 
-Eight sign-off checks are open in r10: rtl, routing, drc, lvs, electrical,
-slack, ir and clocks. Each stands in ``signoff/pending`` with its figure and
-cause. For you the most important are the drop, which leaves no share of the
-limit, the hold misses in both modes, and the port-register skew, which eats
-into the port budgets above.
+The sign-off checks open on r13's final database are listed in
+``signoff/pending`` with their figures and causes: slack (setup -31.2 ps at
+the slow corner on 5 endpoints, hold -6.5 ps at the fast corner on 279, and
+the shift mode's reset input -20.2 ps) and electrical (58 slew misses at the
+slow corner, the worst on the scan-enable pins of cloned bank gates, and 2 load
+misses), with any other check that r13's whole run leaves open. r13's routing
+converged to 0 violations, and its lvs, drc (the deck on 173 of the die's 864
+windows, as sign-off draws them) and rtl checks pass. For you the
+most important are the hold misses in both modes and the port-register skew,
+which eats into the port budgets above.

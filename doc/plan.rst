@@ -1020,7 +1020,9 @@ setting). The plan's own estimate, after the design review corrected it, was
 about 59,500 cells at four lanes.
 
 The synthesis of the frozen RTL in run r10 (RTL of ``5286efc``) gives 134,647
-cells, 2.7 times the planned 50,000 and 2.3 times the estimate.
+cells, 2.7 times the planned 50,000 and 2.3 times the estimate. Run r13 (RTL of
+``31265ae``, with synthesis that keeps the flops' names and neither recodes
+state machines nor merges flops) gives 139,234 cells.
 ``scripts/count_cells.py`` counts every leaf instance of
 ``1_2_yosys.v``, the 14 macros included, and gives these counts per unit:
 
@@ -1030,41 +1032,53 @@ cells, 2.7 times the planned 50,000 and 2.3 times the estimate.
    * - unit
      - estimate
      - cells, r10
+     - cells, r13
    * - directional filter (``u_cdef_filter``)
      - 23,000
      - 49,232
+     - 49,822
    * - direction search (``u_cdef_dir``)
      - 6,000
      - 26,555
+     - 30,280
    * - vertical-edge pass (``u_dbk_vert``)
      - 11,000
      - 20,295
+     - 20,387
    * - line-buffer controller (``u_linebuf``)
      - 7,000
      - 13,341
+     - 13,319
    * - horizontal-edge pass (``u_dbk_horz``)
      - 6,000
      - 13,086
+     - 13,139
    * - side-information unpacker (``u_side_unpack``)
      - 4,000
      - 7,787
+     - 7,989
    * - configuration crossing, APB registers and reset synchronizers
        (``u_cfg_sync``, ``u_apb_regs``, ``u_core_rst_sync``,
        ``u_apb_rst_sync``)
      - 2,000
      - 2,599
+     - 2,573
    * - output stage (``u_out``)
      - 500
      - 857
+     - 850
    * - frame control (``u_frame_ctrl``)
      - none
      - 774
+     - 754
    * - root clock gates and the top level
      - none
+     - 121
      - 121
    * - total
      - about 59,500
      - 134,647
+     - 139,234
 
 Sign-off's record of the same netlist (``runs/signoff.csv``) gives 134,633
 cells, which is 14 fewer, the number of macros. Of the cells, 44,123 are

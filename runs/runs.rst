@@ -170,3 +170,14 @@ without macros.
      - 
      - 7 (M4 spacing at the upper macros' ``rd_out[0]``)
      - 
+   * - `r13 <r13-rebuild-route-eco.rst>`__
+     - ``31265ae`` (flow ``cd69381``, ECO routing ``573c7cd``)
+     - GDS from an empty build folder, detailed routing to convergence, ECO
+       stage, whole sign-off run
+     - 139,234
+     - -31.2 (final database, its extraction; sign-off's slack check the same)
+     - -74.7 (5 endpoints)
+     - -6.5 ps at the fast corner (279 endpoints); shift mode -20.2 ps
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 

@@ -8,51 +8,41 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Routed layout](runs/r10-route.png)
+![Routed layout](runs/r13-route.png)
 
-The picture is the flow's own view of the routed database of run r10 (flow at
-`315639e`, RTL of `5286efc`), with the 61,274 routing violations that one
-iteration of detailed routing left drawn as white crosses. The SRAM columns
-stand in the middle, each channel between them carrying the macros' pins.
+The picture is the flow's own view of the final database of run r13 (RTL of
+`31265ae`, flow of `cd69381` with the ECO routing of `573c7cd`), scaled down:
+the SRAM columns stand in the middle, each channel between them carrying the
+macros' pins, and the keep-out is the empty square at the north-east corner.
 
-**Status: not signed off.** Run r10 took the frozen RTL to a GDS and the
-whole sign-off run on it ended SIGNOFF FAIL with eight checks open (rtl,
-routing, ir, drc, lvs, slack, clocks, electrical), each listed with its figure
-and cause in `signoff/pending`. Run r12 rebuilt the block from an empty build
-folder with the changes of the r11 trials and routed it in detail to the
-router's end (64 iterations, 2 h 40 min, 7 violations left). Its final stage,
-GDS and sign-off have not been run:
+**Status: not signed off.** Run r13 rebuilt the block from an empty build
+folder with every change since r12 and took it to a GDS: detailed routing
+converged to 0 violations (56 minutes), the ECO stage repaired slew, setup
+and hold on the routed database and routed it again to 0 violations, and the
+final stage wrote the GDS (`runs/r13-rebuild-route-eco.rst`). A whole
+`signoff run --record` on that database is in the record; what it leaves
+open is listed with its figure and cause in `signoff/pending`:
 
-- The flow's timing now equals sign-off's (r11): r10's ECO stage had timed pin
-  loads only. `make flow-timing` times a stage as the slack check does, and
-  the ECO stage now also applies sign-off's 5% derates, which the stages' own
-  SDC files drop.
-- The line buffer's write selects are registered (`799d642`), which removes
-  r10's worst path (-387 ps), and flops keep their RTL names in synthesis.
-  Synthesis no longer recodes state machines or merges constant and equal
-  flops (`c614f38`, `ff74338`), so sign-off's rtl check passes every item on
-  a floorplan of that netlist (138,004 cells, 4,226 more than r12); r12's
-  layout still holds the old netlist.
-- The clock tree is built in two gate stages below a trunk: 213.5 ps of skew
-  at the tree stage against r10's 569.8 ps, no clock pin over 60 ps, the SRAMs
-  6.4 ps from the registers. The plan's budget of 100 ps is not met yet, and
-  four port registers of `u_out` arrive 80 to 115 ps after the mean on the
-  routed database (sign-off allows 50).
-- The power grid is derived again: 1.78% of drop on r10's cells against 2.95%.
-- Placement spreads over the core at a density of 0.54, and global routing
-  has no overflow. Detailed routing left 7 violations, each at the lowest pin
-  of an upper macro beside the lower macro of its column; the floorplan now
-  leaves one row between them, from the next rebuild on.
-- The routed database misses setup by 272.4 ps at the slow corner, on the
-  clock-gating check of the line buffer's deringed-row bank gates, whose
-  enable comes from the deringer in the same cycle, and hold by 80.2 ps at the
-  fast corner (`runs/r12-route-and-eco.rst`).
-- The ECO stage repairs slew, load, setup and hold on the routed database and
-  keeps the router's patches. Its first run on r12 stopped in detailed routing
-  on a pin without access beside the new hold cells, and it now routes those
-  neighbours' nets again. The second run was stopped by the kernel for memory
-  while other jobs shared the machine, so the ECO stage has not yet written a
-  database. `make views` builds and checks the hand-off views.
+- Timing of the final database (`make flow-timing`, functional SDC, its own
+  extraction): setup -31.2 ps at the slow corner on 5 endpoints (r12 before
+  its ECO: -272.4 ps on 639), hold -6.5 ps at the fast corner on 279
+  endpoints, the slow corner's hold met. The line buffer's final stream is
+  now registered at its input (`31265ae`), which removed r12's worst path, a
+  clock-gating check 272.4 ps short.
+- The ECO stage's repair timed its new wires by estimate and left +2.8 ps;
+  since the repaired database is routed again in full, the routed wires moved
+  the worst path by 34 ps. The stage now repairs with 35 ps of setup and 7 ps
+  of hold margin (`fe1ef15`), which has not been run yet.
+- Clock tree on the final database (`make clock-report`): 137.4 ps of skew at
+  the slow corner and 94.5 ps at the fast one (r10: 706.6 ps), no clock pin
+  over 60 ps, the SRAMs 13.0 ps from the registers; port registers up to
+  87.6 ps from the mean on the project's measure (sign-off allows 50).
+- Synthesis keeps the flops' names and does not recode or merge them
+  (`c614f38`, `ff74338`), so sign-off's rtl check can pair every register.
+- The grid of r11 (`bb0a447`) is now on a routed database.
+- `make check-floorplan-final`, `make vt-mix` (0.21% SLVT) and `make sources`
+  pass on r13's final database, and `make views` builds the hand-off views,
+  whose check passes.
 
 ## RTL freeze
 
@@ -83,25 +73,25 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s | bench `workload`, RTL, `8503cfc` |
-| setup, slow corner, functional mode | no negative slack | -272.4 ps on r12's routed database before the ECO stage, 639 endpoints (`make flow-timing`). r10: -387.3 ps on the routed database, 1,467 endpoints, with its extraction read back (`make flow-timing`, equal to sign-off's slack on its 40 worst paths). r10's ECO stage gave +34.0 ps because it timed pin loads only | r12, flow `dee2553`; r11 on r10's database, `117e259` |
-| hold, both corners and modes | no negative slack | r12's routed database before the ECO stage: -84.2 ps slow (49 endpoints), -80.2 ps fast (2,756), `make flow-timing`. Earlier: -202.9 ps at the slow corner and -209.1 ps at the fast one on the routed database (r11, `make flow-timing`; r10's ECO stage gave -245.2 and -161.1 ps with pin loads only); after the tree's repair with 4,145 HB delay cells, -122.8 ps and -67.6 ns were left at placement parasitics. A second repair pass (`3f13ffc`) brings that total to 0 and the worst to -15.8 ps after legalization, on r10's placed database; not yet routed | r12, flow `dee2553`; r11 on r10's database, `117e259`; r10, `315639e`; trial of `3f13ffc` |
+| throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
+| setup, slow corner, functional mode | no negative slack | -31.2 ps on r13's final database, 5 endpoints (`u_cdef_filter/row_height[3]` to `step_in_row`, and `u_linebuf/pos_third[2][0]` to four `dr_luma` bits); `make flow-timing` and sign-off's slack check agree to 0.1 ps. Earlier: r12 routed before its ECO -272.4 ps (639 endpoints), r10 -387.3 ps | r13, `signoff run` (slack) and `make flow-timing`, flow `573c7cd` |
+| hold, both corners and modes | no negative slack | r13's final database: -6.5 ps at the fast corner on 279 endpoints (SRAM write data and flop links), met at the slow corner in the functional mode; in the shift mode `core_rst_n` to `u_core_rst_sync/meta` misses by 20.2 ps at every corner (280 endpoints at the fast one). Earlier: r12 before its ECO -80.2 ps fast (2,756 endpoints), r10 -209.1 ps | r13, `signoff run` (slack), flow `573c7cd` |
 | sign-off checks, whole run | pass | passed on r10's routed database and netlist: lock, size, design, bench, structure, coverage, equiv, placement, mutants, gatesim, crossings, grid, macros, parasitics, corners, power; sdc, constrained, exceptions and record fail only on pending rows written before they had a verdict, now removed; rtl, routing, lvs, drc, electrical, slack, ir and clocks open (see `signoff/pending`). Verdict SIGNOFF FAIL | r10, `signoff run --record`, `315639e` |
-| detailed routing (router's own count) | no violation | 7 after 64 iterations, all M4 spacing at the upper macros' `rd_out[0]` pins (r10: 61,274 after one iteration) | r12, flow `dee2553` |
-| setup and hold, signed off | no negative slack | setup -387 ps at SS (1,467 endpoints), -73 ps at TT; hold -209 ps at FF (6,678 endpoints) and -203 ps at SS, scan links; the shift mode's setup passes | r10, `signoff run` (slack), `315639e` |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 706.6 ps slow, 500.2 ps fast, insertion up to 993.0 ps; the macros' mean arrival 183.7 ps after the registers'; apb_clk 94.0 ps (routed database with its SPEF). At the tree stage of r12: 213.5 ps slow, 176.6 ps fast, insertion 380 to 593 ps, the macros 6.4 ps from the registers, worst clock slew 53.0 ps | r10, `make clock-report`, `315639e`; r12, `make clock-report CLOCK_STAGE=4_cts`, `fa1894a` |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,924 to 2,927 flops and one of 256; `check-floorplan` passes on the placed and on the routed database | r10, `315639e` |
-| scan shift simulation | every chain | 16 of 16 chains shift on the routed netlist, every bit checked | `make scan-shift`, r10 |
-| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, routed netlist | `make four-state`, r10 |
-| SLVT share | at most 28% of cells | 1,123 of 158,531 cells (0.71%) on the routed netlist | `scripts/vt_mix.py`, r10 |
-| cells | about 50,000 planned; sign-off ceiling 150,000 | 134,647 synthesized (r10); 133,778 with the registered selects and the names kept (r12) | r10, `315639e`; r12, `fa1894a` |
-| outline | 3:2 at 54% | 358.452 x 238.950 um, 54.0% placed | r10, `315639e` |
+| detailed routing (router's own count) | no violation | 0 after the main routing (56 minutes, 12 threads) and 0 after the ECO's full reroute (50 minutes); r12: 7, r10: 61,274 after one iteration | r13, flow `cd69381`, `573c7cd` |
+| setup and hold, signed off | no negative slack | not met: setup -31.2 ps at SS, hold -6.5 ps at FF and -20.2 ps in the shift mode (see the two rows above) | r13, `signoff run` (slack) |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 137.4 ps slow, 94.5 ps fast, 109.9 ps typical on the final database with its SPEF; insertion 327.0 to 464.4 ps slow; no register clock pin over 60 ps (worst 58.5 ps slow, 46.3 ps typical); the SRAMs 13.0 ps from the registers; port registers up to 87.6 ps from the mean (project's measure, late and early arrivals). r10: 706.6 ps | r13, `make clock-report CLOCK_STAGE=6_final` |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258; `check-floorplan-final` passes | r13 |
+| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked, 45,230 of 45,230 scan flops on chains | `make scan-shift`, r13 |
+| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r13 |
+| SLVT share | at most 28% of cells | 337 of 157,018 cells (0.21%) on the final netlist | `make vt-mix`, r13 |
+| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 157,018 on the final netlist (tree, repair and hold cells) | r13, `31265ae` |
+| outline | 3:2 at 54% | 358.452 x 238.950 um, 55.0% placed | r13 |
 | static IR drop | 3% at 1.25 x full load (2.4% at full load) | 2.95% on VDD and 2.93% on VSS at full load, fed at the bumps' 176 and 170 points on the M8 and M9 straps. With the grid of `bb0a447` on r10's cells (not a routed database): 1.78% on VDD and 1.66% on VSS | r10, `signoff run` (ir), `315639e`; r11, `signoff run --only ir`, `bb0a447` |
 | idle standard-cell power | at most 15% of full load | 4.98% (2.833 of 56.848 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access) | r10's database, `make power` at `40c1438` |
 | partial-load standard-cell power | at most 45% of full load | 27.71% (15.750 of 56.848 mW), same database; SRAMs 39.466 mW more (estimate, as above) | r10's database, `make power` at `40c1438` |
-| bench on the RTL | every run passes | 11 of 11 | r10's whole run, `315639e` |
-| coverage | 90% of lines and branches | passed, in CI from the freeze on | r10's whole run, `315639e` |
-| mutants | 85% of 30, 70% of 20 in control | passed (26 of 30 and 18 of 20), and 26 of 30 and 20 of 20 with the `crowded` run | r10's whole run, `315639e`, and `signoff run --only lock,design,bench,coverage,mutants` on the RTL of `5286efc` with the `crowded` run |
+| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r13's whole run, `31265ae` |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | r13's whole run |
+| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r13's whole run |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r10's placed database, `315639e` |
 
 ## Using it
@@ -130,18 +120,14 @@ It runs the reference model's tests, and then these side by side:
 
 It ends with a line `N passed, M failed`.
 
-The last landing's CI, which ran the flow through detailed placement, took
-3,376 s (56 minutes). A clean clone of `cf8deb8`, which stopped after global
-placement, took 2,017 s (33.6 minutes): the flow 1,743 s, the function
-checks 2,011 s beside it, the early check 263 s. Its floorplan check failed
-because one repair buffer of the unlegalized database stood in the keep-out.
-The stitched copy is now legalized. The CI flow steps on `5fb53d6` (12 cores,
-not a whole CI run) took 2,415 s and passed. On r12's globally placed database the
-stitching and legalization took 17 s, the floorplan check 23 s (every item
-passes, the keep-out too), and the early check 620 s at 2 cores. CI is
-therefore expected at about 35 minutes; no whole run of this order has been
-measured yet. It misses the 20-minute aim, because synthesis takes 9 minutes
-and global placement 15 with timing- and routability-driven placement.
+The last whole CI run on record (on `9cc7ecc`, a clean checkout) took
+2,610 s (43.5 minutes) and failed one step: sign-off's design check rejected
+the bench's `bind` of the design checks into two RTL modules, which now run
+only in the project's own bench runs (`646bc93`). The other 11 steps
+passed. CI misses the 20-minute aim: synthesis takes
+about 5 minutes and global placement 9 (timing- and routability-driven,
+run r13), and the function checks ran 2,596 s beside the flow (the mutants
+check 840 s of it).
 
 Other targets:
 
@@ -150,7 +136,7 @@ Other targets:
 | `make bench` | builds the bench with Verilator and runs all twelve runs (about 2 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own tests |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow/`, each redone only when its inputs' content changes; `final` ends with the GDS. Detailed routing runs one iteration, or two with `ROUTE_ITERATIONS=1`; `ECO_REPAIR=1` repairs timing on the routed database and routes again |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow/`, each redone only when its inputs' content changes; `final` ends with the GDS. Detailed routing runs to the router's own convergence (`ROUTE_ITERATIONS=0` stops it after one iteration for a trial); the ECO stage (`ECO_REPAIR=1`, the default) repairs the routed database and routes it again |
 | `make outline` | derives `flow/outline.mk` from the synthesized netlist (frozen with the RTL) |
 | `make place-image` | the layout picture of the placed database, or of `IMAGE_ODB` |
 | `make grt-judge` | global routing of the placed database (or of `JUDGE_ODB`) without the clock tree, with the flow's layers and reserves, and the GCell usage of each layer over the rows and over the islands of `JUDGE_ISLANDS` |
