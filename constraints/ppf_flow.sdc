@@ -72,10 +72,11 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # to its domain. Because the flow leaves test_mode free, the pin also reaches every synchronous reset through the
 # test_mode bypass, which is used only in scan at the 10 ns shift period. The bound is therefore one shift period.
 # Sign-off's functional mode holds test_mode low and keeps the one-period bound on the synchronizer input. Hold is
-# dropped, since it has no meaning on an asynchronous input.
+# kept against the zero input delay: in the shift mode the pin is plain data through the test_mode bypass, and
+# sign-off times its hold there. With hold dropped here, r13's sign-off found core_rst_n to u_core_rst_sync/meta
+# 20.2 ps short in the shift mode at every corner, a path that the flow had never repaired.
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
 # apb_clk: APB3
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -96,7 +97,6 @@ set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]
 # and for the same reasons.
 set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
 
 # Resets and outputs
 # A reset pin reaches the ready, valid and interrupt outputs only through the test_mode bypass, which exists in shift
