@@ -14,7 +14,8 @@ sign-off run every bench run passes on the RTL (sign-off's bench check, 16 of
 check passes. On the final netlist the four-state simulation (``make
 four-state``) keeps 23 of 23 control outputs known in every sampled cycle
 after reset, and the scan shift simulation (``make scan-shift``) shifts 16 of
-16 chains. Sign-off's slack, clocks and electrical checks are open (row 13).
+16 chains. Sign-off's slack and electrical checks are open (row 13); its
+clocks and drop checks pass (rows 13 and 6).
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +86,11 @@ after reset, and the scan shift simulation (``make scan-shift``) shifts 16 of
        five points along each strap under each pad: 176 points for VDD and
        170 for VSS. The straps were not sized from a drop run, since no drop
        run on a placed database is recorded.
-     - Still fails. Sign-off's drop check on r10's routed database gives
-       2.95% on VDD and 2.93% on VSS at full load against 2.4%, worst in the
-       channel between the first two SRAM columns. ``make sources`` on r10
-       finds every feed point on its own rail's strap.
+     - Passes in r13: sign-off's drop check on the final database gives
+       1.63% on VDD and 1.53% on VSS at full load (141 mW) against 2.4%, with
+       the grid derived again in r11 (M8 and M9 pairs of 2.0 um straps every
+       12.5 and 25 um). ``make sources`` on r13 finds every feed point on its
+       own rail's strap. r10's grid gave 2.95% and 2.93%.
    * - 7
      - A setting applied at the next ``pix_in_sof`` lands on the previous
        frame's tail; a copy taken between two APB writes gives a torn set.
@@ -153,8 +155,11 @@ after reset, and the scan shift simulation (``make scan-shift``) shifts 16 of
        port qualifier comes from the synchronized reset.
      - Sign-off's crossing check (reset scheme on both reset pins and on the
        APB reset carried to the core) passes in r10, and bench runs
-       ``core_reset`` and ``apb_reset`` pass. Timing is not closed: r10's
-       slack check is open (setup -387 ps and hold -209 ps, on other paths),
-       and its clocks check finds 69 ps of port-register skew against 50 ps
-       at the slow corner, worst at ``u_core_rst_sync``. The run record does
-       not give the reset paths' own slack.
+       ``core_reset`` and ``apb_reset`` pass. In r13 sign-off's clocks check
+       passes (port-register skew within 50 ps, r10: 69 ps), and the slack
+       check is open: in the shift mode, where the reset pin is plain data
+       through the test_mode bypass, ``core_rst_n`` to
+       ``u_core_rst_sync/meta`` misses hold by 20.2 ps at every corner, which
+       the flow never repaired because its SDC dropped hold on the reset
+       inputs (changed in ``986e0d4``, not yet run); the other misses are on
+       other paths (setup -31.2 ps, hold -6.5 ps).

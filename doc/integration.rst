@@ -581,5 +581,6 @@ slow corner, the worst on the scan-enable pins of cloned bank gates, and 2 load
 misses), with any other check that r13's whole run leaves open. r13's routing
 converged to 0 violations, and its lvs, drc (the deck on 173 of the die's 864
 windows, as sign-off draws them) and rtl checks pass. For you the
-most important are the hold misses in both modes and the port-register skew,
-which eats into the port budgets above.
+most important are the hold misses in both modes. Sign-off's clocks check,
+which holds the port registers within 50 ps of the mean clock arrival, passes
+on r13, and so does its drop check (1.63% on VDD, 1.53% on VSS at full load).

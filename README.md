@@ -35,11 +35,14 @@ open is listed with its figure and cause in `signoff/pending`:
   of hold margin (`fe1ef15`), which has not been run yet.
 - Clock tree on the final database (`make clock-report`): 137.4 ps of skew at
   the slow corner and 94.5 ps at the fast one (r10: 706.6 ps), no clock pin
-  over 60 ps, the SRAMs 13.0 ps from the registers; port registers up to
-  87.6 ps from the mean on the project's measure (sign-off allows 50).
+  over 60 ps, the SRAMs 13.0 ps from the registers. Sign-off's clocks check
+  passes; the project's own measure, which also compares each port
+  register's early arrival with the mean, puts one 87.6 ps from it.
 - Synthesis keeps the flops' names and does not recode or merge them
   (`c614f38`, `ff74338`), so sign-off's rtl check can pair every register.
-- The grid of r11 (`bb0a447`) is now on a routed database.
+- The grid of r11 (`bb0a447`) on a routed database: sign-off's drop check
+  passes with 1.63% on VDD and 1.53% on VSS at full load (limit 2.4%; r10:
+  2.95%).
 - `make check-floorplan-final`, `make vt-mix` (0.21% SLVT) and `make sources`
   pass on r13's final database, and `make views` builds the hand-off views,
   whose check passes.
@@ -79,14 +82,14 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | sign-off checks, whole run | pass | passed on r10's routed database and netlist: lock, size, design, bench, structure, coverage, equiv, placement, mutants, gatesim, crossings, grid, macros, parasitics, corners, power; sdc, constrained, exceptions and record fail only on pending rows written before they had a verdict, now removed; rtl, routing, lvs, drc, electrical, slack, ir and clocks open (see `signoff/pending`). Verdict SIGNOFF FAIL | r10, `signoff run --record`, `315639e` |
 | detailed routing (router's own count) | no violation | 0 after the main routing (56 minutes, 12 threads) and 0 after the ECO's full reroute (50 minutes); r12: 7, r10: 61,274 after one iteration | r13, flow `cd69381`, `573c7cd` |
 | setup and hold, signed off | no negative slack | not met: setup -31.2 ps at SS, hold -6.5 ps at FF and -20.2 ps in the shift mode (see the two rows above) | r13, `signoff run` (slack) |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 137.4 ps slow, 94.5 ps fast, 109.9 ps typical on the final database with its SPEF; insertion 327.0 to 464.4 ps slow; no register clock pin over 60 ps (worst 58.5 ps slow, 46.3 ps typical); the SRAMs 13.0 ps from the registers; port registers up to 87.6 ps from the mean (project's measure, late and early arrivals). r10: 706.6 ps | r13, `make clock-report CLOCK_STAGE=6_final` |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 137.4 ps slow, 94.5 ps fast, 109.9 ps typical on the final database with its SPEF; insertion 327.0 to 464.4 ps slow; no register clock pin over 60 ps (worst 58.5 ps slow, 46.3 ps typical); the SRAMs 13.0 ps from the registers; port registers up to 87.6 ps from the mean (project's measure, late and early arrivals). r10: 706.6 ps ; sign-off's clocks check passes (clock slew and port-register skew) | r13, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258; `check-floorplan-final` passes | r13 |
 | scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked, 45,230 of 45,230 scan flops on chains | `make scan-shift`, r13 |
 | four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r13 |
 | SLVT share | at most 28% of cells | 337 of 157,018 cells (0.21%) on the final netlist | `make vt-mix`, r13 |
 | cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 157,018 on the final netlist (tree, repair and hold cells) | r13, `31265ae` |
 | outline | 3:2 at 54% | 358.452 x 238.950 um, 55.0% placed | r13 |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 2.95% on VDD and 2.93% on VSS at full load, fed at the bumps' 176 and 170 points on the M8 and M9 straps. With the grid of `bb0a447` on r10's cells (not a routed database): 1.78% on VDD and 1.66% on VSS | r10, `signoff run` (ir), `315639e`; r11, `signoff run --only ir`, `bb0a447` |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 1.63% on VDD and 1.53% on VSS at full load (141 mW), sign-off's ir check passes; fed at the bumps' 176 and 170 points on the M8 and M9 straps. r10: 2.95% and 2.93% | r13, `signoff run` (ir) |
 | idle standard-cell power | at most 15% of full load | 4.98% (2.833 of 56.848 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access) | r10's database, `make power` at `40c1438` |
 | partial-load standard-cell power | at most 45% of full load | 27.71% (15.750 of 56.848 mW), same database; SRAMs 39.466 mW more (estimate, as above) | r10's database, `make power` at `40c1438` |
 | bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r13's whole run, `31265ae` |
