@@ -201,3 +201,79 @@ report compares both the late and the early arrival of each port register
 with the mean of the late ones, while the ECO's padding compares only the late
 arrival, and found none more than 40 ps from the mean. Which of the two
 sign-off's port-skew item follows is read from its clocks check below.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ppf.toml --record`` started on the final database right
+after the GDS was written. The checks that had ended when the record was
+written, in the order the run printed them::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 46 s
+   FAIL  structure    6 of 7 items passed, 75 s
+   PASS  bench        16 of 16 items passed, 78 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 422 s
+   FAIL  lvs          7 of 8 items passed, 709 s
+   PASS  macros       7 of 7 items passed, 816 s
+   PASS  equiv        6 of 6 items passed, 852 s
+   PASS  crossings    6 of 6 items passed, 1454 s
+   FAIL  drc          3 of 4 items passed, 1810 s
+   PASS  mutants      2 of 2 items passed, 1888 s
+   PASS  placement    4 of 4 items passed, 1937 s
+   PASS  gatesim      24 of 24 items passed, 2088 s
+   FAIL  rtl          7 of 8 items passed, 2206 s
+   PASS  power        4 of 4 items passed, 2469 s
+   OPEN  electrical   0 of 13 items passed, 2725 s
+   PASS  parasitics   3 of 3 items passed, 2728 s
+   OPEN  slack        31 of 36 items passed, 2739 s
+   PASS  corners      11 of 11 items passed, 2739 s
+   PASS  exceptions   3 of 3 items passed, 4443 s
+   PASS  constrained  19 of 19 items passed, 4444 s
+   FAIL  clocks       16 of 17 items passed, 4445 s
+   PASS  sdc          21 of 21 items passed, 4445 s
+   FAIL  ir           2 of 3 items passed, 4603 s
+
+lvs, drc, rtl, clocks and ir fail only on their pending rows, written before
+this run, under which nothing failed; the rows are removed. So on r13 these
+checks pass for the first time:
+
+- lvs: the GDS's metal and vias traced to the cells' pins with no short or
+  open (r10: 2,743 shorts).
+- drc: the deck on 173 of the die's 864 windows finds nothing in the judged
+  rules (r10: 43,008 V1 enclosures and more).
+- rtl: every register pairs and the check decides (r10: 14,451 registers
+  without a partner); 285 of 138,115 compare points rest on 20,000 random
+  cycles rather than a proof.
+- clocks: clock slew and port-register skew within sign-off's limits.
+- ir: 1.63% of static drop on VDD and 1.53% on VSS at full load (141 mW),
+  against 2.4%.
+
+structure fails one item: the ``[[allow]]`` entry for constant outputs
+``apb_prdata[29]`` and ``[31]`` matched no finding on this netlist, and it is
+removed from ``signoff/ppf.toml``.
+
+slack and electrical stay open with the figures in ``signoff/pending``:
+sign-off's slack equals ``make flow-timing`` (setup -31.2 ps at SS on 5
+endpoints, hold -6.5 ps at FF on 279) and adds the shift mode's
+``core_rst_n`` to ``u_core_rst_sync/meta``, -20.2 ps at every corner, a hold
+path that the flow SDC excluded. Electrical finds 58 slew misses at SS
+(worst 0.50 ns at the SE pins of two cloned bank gates) and 2 loads 5% over.
+
+Changes for the next rebuild
+----------------------------
+
+Each follows from a figure above and has not been run yet:
+
+- ``fe1ef15``: the ECO repairs setup with 35 ps and hold with 7 ps of margin,
+  since the full reroute after it moved the worst setup path by 34 ps and
+  hold by 6.5 ps.
+- ``f5a8f7e``: the ECO repairs slew and load with 20% margins, as the tree
+  stage does, since 5% left 58 slew and 2 load misses after the reroute.
+- ``986e0d4``: the flow SDC times hold on the reset inputs against their zero
+  input delay, as the shift mode does.
