@@ -256,7 +256,8 @@ checks pass for the first time:
 
 structure fails one item: the ``[[allow]]`` entry for constant outputs
 ``apb_prdata[29]`` and ``[31]`` matched no finding on this netlist, and it is
-removed from ``signoff/ppf.toml``.
+removed from ``signoff/ppf.toml``. ``signoff run --only structure`` with its own
+``--out`` then passed 7 of 7 items.
 
 slack and electrical stay open with the figures in ``signoff/pending``:
 sign-off's slack equals ``make flow-timing`` (setup -31.2 ps at SS on 5
