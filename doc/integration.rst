@@ -481,10 +481,12 @@ pin. Only the functional and the shift modes are constrained. Capture with
 ``test_mode`` high and ``scan_en`` low has no mode of its own in sign-off and
 is not timed.
 
-On r10's routed netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
+On r13's final netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
 checked. That simulation has no delays, so it shows the chains' order,
-inversion and clocking, not their timing. Hold in the shift mode fails in r10
-(-209 ps at the fast corner, 6,679 endpoints on scan links).
+inversion and clocking, not their timing. Hold in the shift mode fails in r13
+by 20.2 ps at ``core_rst_n`` to ``u_core_rst_sync/meta`` and, at the fast
+corner, on the functional mode's 279 endpoints (r10: -209 ps, 6,679 endpoints
+on scan links).
 
 Hand-off views
 --------------
@@ -492,54 +494,53 @@ Hand-off views
 ``make views`` builds the hand-off views from the final database into
 ``build/views`` and then runs ``make views-check`` on them. The SDC of each
 mode and the timing model of each corner come from an OpenROAD session of
-their own. The check was run on r10's final database with 4968cef. For the
-views that r10's flow wrote itself, the table gives what r10's checks found.
+their own. The table gives what was run on r13's final database (``make
+views``, ``make views-selftest`` and r13's whole sign-off run).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - checked in r10
+     - checked in r13
      - result
    * - GDS
      - sign-off's DRC deck on 173 of the die's 864 windows, and its LVS trace
        of metal and vias to the cells' pins (the kit has no LVS deck)
-     - DRC open: 47,093 judged markers in 17 rules, most of them V1
-       enclosures where the router's patches were dropped, beside 100,611
-       markers in rules that stock blocks also break, which are not judged.
-       LVS open: 2,743 shorts and 76 database shapes missing from the GDS.
+     - DRC and LVS pass (r10: 47,093 judged DRC markers and 2,743 shorts).
+       Sign-off's routing check had not ended when the record was written.
    * - final Verilog netlist
      - equivalence with the synthesized netlist (``scan_en`` and
        ``test_mode`` at 0), comparison with the RTL, the bench on the
        netlists, structure, ``make scan-shift``, ``make four-state``,
-       ``scripts/vt_mix.py``
-     - Equivalence, structure and the netlist bench (22 of 22) pass, scan
-       shift 16 of 16, four-state 23 of 23 outputs known, SLVT 0.71%. The RTL
-       comparison is open, because registers lose their RTL names in
-       synthesis.
+       ``make vt-mix``
+     - Equivalence, the RTL comparison, structure and the netlist bench
+       (24 of 24) pass, scan shift 16 of 16, four-state 23 of 23 outputs
+       known, SLVT 0.21%.
    * - SPEF
-     - The flow's SPEF fed ``make clock-report`` and ``make power``. Sign-off
-       extracts its own parasitics, checks them, and times and powers the
-       block with them.
-     - Parasitics and corners pass. Slack is open (setup -387 ps at the slow
-       corner, hold -209 ps at the fast one), and so is the electrical check
-       (830 slew and 22 load misses at the slow corner).
+     - The flow's SPEF fed ``make clock-report`` and ``make flow-timing``.
+       Sign-off extracts its own parasitics, checks them, and times and
+       powers the block with them.
+     - Parasitics and corners pass. Slack is open (setup -31.2 ps at the
+       slow corner, hold -6.5 ps at the fast one and -20.2 ps in the shift
+       mode), and so is the electrical check (58 slew and 2 load misses at
+       the slow corner). ``make flow-timing`` on the flow's SPEF gives the
+       same functional figures.
    * - SDC, functional and shift modes
      - sign-off's sdc, constrained and exceptions checks
-     - Every item passes (17 exceptions, each with its reason). The three
-       checks failed only on pending rows written before they had a verdict.
+     - Every item passes.
    * - LEF abstract
      - ``scripts/check_views.py``: every pin and direction against the final
        netlist, and the supply pins
-     - All 277 port bits match. VDD and VSS are pins on M9.
+     - All 277 port bits match. VDD and VSS are pins on M9. The check fails
+       on a broken view (``make views-selftest``).
    * - Liberty timing model, SS and FF
      - ``scripts/check_views.py``: every pin against the netlist, and every
        port path timed at a small top that instantiates ``ppf`` with the
        model, against the block's flat timing with the same constraints
        (``constraints/ppf_views.sdc``)
-     - All 277 port bits match. 369 port slacks at each corner agree within
-       0.1 ps. Output hold and the two reset bounds are not compared (see
-       below).
+     - All 277 port bits match. 371 port slacks at each corner agree within
+       10 ps (worst difference 0.0 ps). Output hold and the two reset bounds
+       are not compared (see below).
 
 The GDS holds the 14 ``fakeram_256x128`` macros as references without layout,
 since the kit has only a LEF, a Liberty view and a Verilog model of the macro,
@@ -555,20 +556,15 @@ at the block's outputs from the block's own figures, or flat. The reset bounds
 so keep them in the top's SDC. Use the model with propagated clocks. With an
 ideal clock at the top, the model's clock tree delay is left out of every arc.
 
-The flow's own timing of r10's routed database (``flow/eco.tcl``, its own
-extraction) gives +34.0 ps of setup slack at the slow corner, where sign-off
-gives -387 ps on its extraction of the same database. The 421 ps between the
-two were not looked into, so it is not yet settled which extraction the
-Liberty model should be built from.
+On r13's final database the flow's timing (``make flow-timing`` with the
+flow's extraction) and sign-off's slack check give the same setup and hold
+figures to 0.1 ps, so the Liberty model, built from the flow's SPEF, times the
+block as sign-off does. (On r10 the ECO stage had timed pin loads only and
+read +34.0 ps where sign-off read -387 ps.)
 
 Both SDC files of the repository source ``sdc.tcl`` of the sign-off command to
 find their reference pins. The views' ``ppf_func.sdc`` and ``ppf_shift.sdc``
 are written out with those pins resolved, so a top reads them without it.
-
-A GDS written from r10's routed database by the ECO stage of ``40647ea``,
-which keeps the router's patches, leaves 540 markers in 13 rules and no
-missing shape under ``signoff run --only drc``. That GDS has not been through
-the rest of sign-off.
 
 What is open
 ------------
