@@ -484,9 +484,9 @@ is not timed.
 On r13's final netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
 checked. That simulation has no delays, so it shows the chains' order,
 inversion and clocking, not their timing. Hold in the shift mode fails in r13
-by 20.2 ps at ``core_rst_n`` to ``u_core_rst_sync/meta`` and, at the fast
-corner, on the functional mode's 279 endpoints (r10: -209 ps, 6,679 endpoints
-on scan links).
+by 20.2 ps at ``core_rst_n`` to ``u_core_rst_sync/meta`` at every corner,
+with 280 endpoints missing in all at the fast corner (r10: -209 ps, 6,679
+endpoints on scan links).
 
 Hand-off views
 --------------
