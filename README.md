@@ -20,8 +20,9 @@ folder with every change since r12 and took it to a GDS: detailed routing
 converged to 0 violations (56 minutes), the ECO stage repaired slew, setup
 and hold on the routed database and routed it again to 0 violations, and the
 final stage wrote the GDS (`runs/r13-rebuild-route-eco.rst`). A whole
-`signoff run --record` on that database passed or cleared 27 of its checks;
-slack and electrical stay open, and its routing, levels, goals, faults and
+`signoff run --record` on that database passed 18 checks, failed 6 more
+only on pending rows and an allowance that no longer applied (now removed),
+and found nothing to judge in 3; slack and electrical stay open, and its routing, levels, goals, faults and
 record checks had not ended when the record was written, so
 `runs/signoff.csv` is still r10's. What is open is listed with its figure
 and cause in `signoff/pending`:
