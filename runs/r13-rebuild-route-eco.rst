@@ -206,8 +206,8 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/ppf.toml --record`` started on the final database right
-after the GDS was written. The checks that had ended when the record was
-written, in the order the run printed them::
+after the GDS was written and ended after 5,586 s (1 h 33 min) with
+SIGNOFF FAIL. Its checks, in the order the run printed them::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
@@ -238,10 +238,24 @@ written, in the order the run printed them::
    FAIL  clocks       16 of 17 items passed, 4445 s
    PASS  sdc          21 of 21 items passed, 4445 s
    FAIL  ir           2 of 3 items passed, 4603 s
+   FAIL  routing      6 of 7 items passed, 5586 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_gsamples_per_s=3.3039 bench_cycles=68093 synth_cells=1.3922e+05 die_area_um2=85652
+     core_area_um2=83090 cell_area_um2=29368 wire_length_um=1.2046e+06 power_mw=141.11 period_ns=1
+     setup_slack_ns=-0.031217 hold_slack_ns=-0.0202 timed_endpoints=1.954e+05 exceptions=17
+     excepted_endpoints=284 max_delays_ns=6
+   SIGNOFF FAIL ppf (not signed off): 19 passed; failed: rtl, structure, routing, ir, drc, lvs, clocks;
+     open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-lvs, drc, rtl, clocks and ir fail only on their pending rows, written before
-this run, under which nothing failed; the rows are removed. So on r13 these
-checks pass for the first time:
+routing, lvs, drc, rtl, clocks and ir fail only on their pending rows,
+written before this run, under which nothing failed; the rows are removed.
+So on r13 these checks pass for the first time:
+
+- routing: the technology LEF's rules hold and every net is routed with no
+  open or short (r10: 41 of 45 items failing).
 
 - lvs: the GDS's metal and vias traced to the cells' pins with no short or
   open (r10: 2,743 shorts).
@@ -258,6 +272,10 @@ structure fails one item: the ``[[allow]]`` entry for constant outputs
 ``apb_prdata[29]`` and ``[31]`` matched no finding on this netlist, and it is
 removed from ``signoff/ppf.toml``. ``signoff run --only structure`` with its own
 ``--out`` then passed 7 of 7 items.
+
+``runs/signoff.csv`` now holds this run's 15 figures. With the stale rows
+and the allowance removed, slack and electrical are the only open checks; no
+whole run has confirmed that verdict yet.
 
 slack and electrical stay open with the figures in ``signoff/pending``:
 sign-off's slack equals ``make flow-timing`` (setup -31.2 ps at SS on 5

@@ -20,12 +20,14 @@ folder with every change since r12 and took it to a GDS: detailed routing
 converged to 0 violations (56 minutes), the ECO stage repaired slew, setup
 and hold on the routed database and routed it again to 0 violations, and the
 final stage wrote the GDS (`runs/r13-rebuild-route-eco.rst`). A whole
-`signoff run --record` on that database passed 18 checks, failed 6 more
-only on pending rows and an allowance that no longer applied (now removed),
-and found nothing to judge in 3; slack and electrical stay open, and its routing, levels, goals, faults and
-record checks had not ended when the record was written, so
-`runs/signoff.csv` is still r10's. What is open is listed with its figure
-and cause in `signoff/pending`:
+`signoff run --record` on that database (1 h 33 min) ended SIGNOFF FAIL:
+19 checks passed, 7 failed only on pending rows written before they passed
+(routing, drc, lvs, rtl, clocks, ir) or on an allowance that no longer
+applied (structure), and slack and electrical are open. The stale rows and
+the allowance are removed, so slack and electrical are the only open checks;
+no whole run has yet confirmed that verdict. `runs/signoff.csv` holds the
+run's figures. What is open is listed with its figure and cause in
+`signoff/pending`:
 
 - Timing of the final database (`make flow-timing`, functional SDC, its own
   extraction): setup -31.2 ps at the slow corner on 5 endpoints (r12 before
@@ -83,8 +85,8 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
 | setup, slow corner, functional mode | no negative slack | -31.2 ps on r13's final database, 5 endpoints (`u_cdef_filter/row_height[3]` to `step_in_row`, and `u_linebuf/pos_third[2][0]` to four `dr_luma` bits); `make flow-timing` and sign-off's slack check agree to 0.1 ps. Earlier: r12 routed before its ECO -272.4 ps (639 endpoints), r10 -387.3 ps | r13, `signoff run` (slack) and `make flow-timing`, flow `573c7cd` |
 | hold, both corners and modes | no negative slack | r13's final database: -6.5 ps at the fast corner on 279 endpoints (SRAM write data and flop links), met at the slow corner in the functional mode; in the shift mode `core_rst_n` to `u_core_rst_sync/meta` misses by 20.2 ps at every corner (280 endpoints at the fast one). Earlier: r12 before its ECO -80.2 ps fast (2,756 endpoints), r10 -209.1 ps | r13, `signoff run` (slack), flow `573c7cd` |
-| sign-off checks, whole run | pass | r13: lock, size, design, bench, coverage, grid, macros, equiv, crossings, mutants, placement, gatesim, power, parasitics, corners, exceptions, constrained, sdc pass; lvs, drc, rtl, clocks and ir pass but for their stale pending rows (removed), structure but for a stale allowance (removed; `--only structure` then passes); slack and electrical open (`signoff/pending`); routing, levels, goals, faults and record had not ended when the record was written | r13, `signoff run --record` on the tree of `573c7cd` |
-| detailed routing (router's own count) | no violation | 0 after the main routing (56 minutes, 12 threads) and 0 after the ECO's full reroute (50 minutes); r12: 7, r10: 61,274 after one iteration | r13, flow `cd69381`, `573c7cd` |
+| sign-off checks, whole run | pass | r13: SIGNOFF FAIL with 19 checks passed; routing, drc, lvs, rtl, clocks and ir failed only on their stale pending rows and structure on a stale allowance (all removed; `--only structure` then passes); slack and electrical open (`signoff/pending`). r10: eight checks open | r13, `signoff run --record` on the tree of `573c7cd` (1 h 33 min) |
+| detailed routing (router's own count) | no violation | 0 after the main routing (56 minutes, 12 threads) and 0 after the ECO's full reroute (50 minutes); r12: 7, r10: 61,274 after one iteration ; sign-off's routing check passes | r13, flow `cd69381`, `573c7cd` |
 | setup and hold, signed off | no negative slack | not met: setup -31.2 ps at SS, hold -6.5 ps at FF and -20.2 ps in the shift mode (see the two rows above) | r13, `signoff run` (slack) |
 | clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 137.4 ps slow, 94.5 ps fast, 109.9 ps typical on the final database with its SPEF; insertion 327.0 to 464.4 ps slow; no register clock pin over 60 ps (worst 58.5 ps slow, 46.3 ps typical); the SRAMs 13.0 ps from the registers; port registers up to 87.6 ps from the mean (project's measure, late and early arrivals). r10: 706.6 ps ; sign-off's clocks check passes (clock slew and port-register skew) | r13, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258; `check-floorplan-final` passes | r13 |
