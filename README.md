@@ -39,13 +39,21 @@ run's figures. What is open is listed with its figure and cause in
   since the repaired database is routed again in full, the routed wires moved
   the worst path by 34 ps. The stage now repairs with 35 ps of setup and 7 ps
   of hold margin (`fe1ef15`), which has not been run yet.
+- Sign-off adds a hold miss in the shift mode, `core_rst_n` to
+  `u_core_rst_sync/meta` by 20.2 ps at every corner, which the flow never
+  repaired because its SDC dropped hold on the reset inputs; it now times it
+  (`986e0d4`, not yet run).
+- Electrical: 58 slew misses at the slow corner (worst 0.50 ns at the
+  scan-enable pins of two cloned bank gates, limit 0.32 ns) and 2 loads 5%
+  over, left by the full reroute after the ECO's 5% repair; the ECO now
+  repairs with the tree stage's 20% margins (`f5a8f7e`, not yet run).
 - Clock tree on the final database (`make clock-report`): 137.4 ps of skew at
   the slow corner and 94.5 ps at the fast one (r10: 706.6 ps), no clock pin
   over 60 ps, the SRAMs 13.0 ps from the registers. Sign-off's clocks check
   passes; the project's own measure, which also compares each port
   register's early arrival with the mean, puts one 87.6 ps from it.
 - Synthesis keeps the flops' names and does not recode or merge them
-  (`c614f38`, `ff74338`), so sign-off's rtl check can pair every register.
+  (`c614f38`, `ff74338`), and sign-off's rtl check passes on r13.
 - The grid of r11 (`bb0a447`) on a routed database: sign-off's drop check
   passes with 1.63% on VDD and 1.53% on VSS at full load (limit 2.4%; r10:
   2.95%).
