@@ -296,3 +296,29 @@ Each follows from a figure above and has not been run yet:
   stage does, since 5% left 58 slew and 2 load misses after the reroute.
 - ``986e0d4``: the flow SDC times hold on the reset inputs against their zero
   input delay, as the shift mode does.
+
+Project checks on the final database
+------------------------------------
+
+``make check-floorplan-final`` passes every item (55.02% utilization, 16
+chains of 2,997 to 3,003 flops and 258, keep-out clear), ``make vt-mix``
+gives 337 SLVT cells of 157,018 (0.21%), ``make sources`` finds the 176 VDD
+and 170 VSS feed points on their own rails' straps, ``make scan-shift``
+shifts 16 of 16 chains with every bit checked, and ``make four-state`` keeps
+23 of 23 control outputs known. ``make views`` built the hand-off views and
+its check passed (277 ports, 371 port slacks within 10 ps at each corner),
+and ``make views-selftest`` failed 2 items on the broken views, as it should.
+
+Not run
+-------
+
+- ``make power`` on this database: its bench build (Verilator on the final
+  netlist, 2 jobs) had not finished after 23 minutes and was stopped to leave
+  the machine to the CI check. The power and ratio figures of the documents
+  stay r10's; sign-off's power check passes on r13 with 141.1 mW at full
+  load.
+- ``make clock-report`` at the tree stage: a run of it started the tree
+  stage again in the same build folder, since ``flow.mk``'s tree inputs had
+  changed under the running build, and was stopped; the tree figures above
+  come from the stage's log and the final database.
+- The changes of ``fe1ef15``, ``f5a8f7e`` and ``986e0d4``.
