@@ -154,14 +154,17 @@ remove_fillers
 global_route -start_incremental
 ppf_pad_port_clocks
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
 
 # Repair slew and load with the routed wires
 # After the tree, repair saw only placement estimates. r10's routed database had 830 slew misses at the slow corner,
 # many on HB cells that drive long wires to the SRAMs, and 22 load misses. The margins are those of the tree stage:
 # at 5% the repair of r13 fixed 59 slew misses, and after the full reroute that follows, sign-off still found 58
-# (worst 0.50 ns at the SE pins of cloned bank gates, at most 0.32) and 2 loads 5% over.
+# (worst 0.50 ns at the SE pins of cloned bank gates, at most 0.32) and 2 loads 5% over. The HB delay cells stay
+# barred here: in r13 this step freed them first, and its ten long-wire buffers were all HB1xp67 (23 fF at most),
+# which caused both load misses and eight of the slew misses.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+ppf_mend_slew 256.0
+unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
 
 # Repair setup, then hold, with margins for the routing that follows
 # flow/eco_route.tcl routes the repaired database again in full, which moves every path, and repair times the new
