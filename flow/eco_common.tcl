@@ -64,11 +64,10 @@ proc ppf_destroy_wires { } {
 }
 
 # Split the loads of nets that repair leaves over the slew limit
-# repair_design buffers a net along a Steiner tree of its estimated wires, and here the nets carry routed SPEF
-# parasitics and no estimate (EST-0027), so it can only resize. In r13 the slew misses that it left were on the
-# test and gate enables of cloned bank gates: a BUFx24 drives 35 SE pins spread 56 um along a column of gates 40 um
-# away, 10.2 kOhm of routed wire, and the far pins see 0.49 ns at the slow corner. Resizing the driver cannot help,
-# since the slew is the wire's. Each such net's loads over LIMIT (ps) are split into groups no wider than 20 um by
+# repair_design plans its buffers on a Steiner tree of the placement, and the session has routed SPEF parasitics
+# but no estimate (EST-0027). In r13 the slew misses that it left were on the test and gate enables of cloned bank
+# gates: a BUFx24 drives 35 SE pins spread 56 um along a column of gates 40 um away, 10.2 kOhm of routed wire, and
+# the far pins see 0.49 ns at the slow corner. Resizing the driver cannot help, since the slew is the wire's. Each such net's loads over LIMIT (ps) are split into groups no wider than 20 um by
 # halving the longer side at the median, and each group gets a BUFx4f at its centre. A group more than 60 um from
 # its driver gets a BUFx6f half-way as well, so that no new wire is longer than the old one's half. A driver over
 # its load limit has all its loads split this way. Clock nets are left to the tree. The new nets have no
