@@ -78,6 +78,9 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} \
     -digits 1 > $::env(REPORTS_DIR)/timing_${stage}_${corner}_$check.rpt
 }
+puts $summary "FIGURE slew_pins_over [sta::max_slew_violation_count]"
+puts $summary "FIGURE load_pins_over [sta::max_capacitance_violation_count]"
+puts "flow-timing: $corner slew misses [sta::max_slew_violation_count], load misses [sta::max_capacitance_violation_count]"
 
 # Time the listed paths
 # Each line of the list holds the check (setup or hold), the start pin and the end pin, and # starts a comment.
