@@ -188,3 +188,36 @@ proc ppf_mend_slew { limit } {
   utl::info FLW 967 [format "Slew mend: %d pins over %.0f ps, %d over the load limit, %d nets split with %d buffers, %d nets left alone" \
     [llength $slew_pins] $limit [llength $load_pins] $nets $count [llength $skipped]]
 }
+
+# Mend the hold misses that repair leaves
+# repair_timing -hold leaves endpoints whose launch is clocked well before their capture, such as the scan link
+# after an enable flop that is clocked with its root gate. Each round puts one HB4 delay cell in front of each flop
+# input still below 0 at the fast corner. Each cell and net is named here, since insert_buffer without names
+# crashed in makeNewInstName on r10's routed database.
+proc ppf_mend_hold { } {
+  set count 0
+  for { set round 0 } { $round < 12 } { incr round } {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max -0.5] {
+      set pin [$path pin]
+      if { [$path slack] < 0 && [regexp {/(D|SI)$} [get_full_name $pin]] } {
+        lappend pins $pin
+      }
+    }
+    if { [llength $pins] == 0 } {
+      break
+    }
+    if { [llength $pins] >= 400 } {
+      utl::warn FLW 973 "400 or more flop inputs miss hold after repair; mending only the first 400 this round"
+    }
+    foreach pin $pins {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      incr count
+    }
+  }
+  utl::info FLW 974 "Mended hold with $count HB4 cells"
+}

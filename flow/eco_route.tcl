@@ -36,8 +36,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_rerouted.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_rerouted.sdc
 
 # Read the flow's constraints with their derates
 set ::clock_tree_built 1
@@ -51,9 +51,9 @@ set sta_gated_clock_checks_enabled 1
 # extraction only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
+write_spef $::env(RESULTS_DIR)/5_5_rerouted.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_rerouted.spef
 }
 ppf_check_annotation
 ppf_report "after repair"

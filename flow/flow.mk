@@ -121,23 +121,27 @@ $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 # Repair what routing left by ECO
 # flow/eco_extract.tcl extracts the filled routed database in a session of its own, and flow/eco.tcl times it with
 # that SPEF at both corners, repairs slew, load, setup and hold in place and routes the changed nets globally.
-# flow/eco_route.tcl routes them in detail in a third session and writes 5_route.odb. ECO_REPAIR = 0 only times
+# flow/eco_route.tcl routes them in detail in a third session, and flow/eco_vt.tcl times that database with its
+# own extraction and swaps thresholds on the paths that still fail setup, which moves no wire, and writes
+# 5_route.odb. ECO_REPAIR = 0 only times
 # the routed database and passes it on. ECO_REPAIR is in the stage's stamp,
 # so that a change of it redoes the stage.
 ECO_REPAIR   ?= 1
-ECO_INPUTS   += flow/eco_extract.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
+ECO_INPUTS   += flow/eco_extract.tcl flow/eco_vt.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
 $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR):
 	@mkdir -p $(FLOW_STAMPS) && touch $@
 $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
 	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_fillcell.spef
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_5_rerouted.odb
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef
 	if [ ! -f $(ROUTED_ODB) ]; then \
 		test -f $(FLOW_RESULTS)/5_4_eco_placed.odb || { echo "flow: the ECO stage wrote no database"; exit 1; }; \
 		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route; \
+		test -f $(FLOW_RESULTS)/5_5_rerouted.odb || { echo "flow: the ECO routing wrote no database"; exit 1; }; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_6_eco_vt; \
 	fi
 	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
 

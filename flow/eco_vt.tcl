@@ -1,0 +1,131 @@
+# Last timing ECO on the routed database: threshold swaps only
+
+# Why a second ECO
+# flow/eco.tcl repairs with estimated wires and flow/eco_route.tcl then routes every signal net again, which in r14
+# moved the worst setup path by 73 ps (+35.4 ps estimated, -37.7 ps routed, 32 endpoints at the slow corner). This
+# session times the rerouted database with its own extraction and closes setup by swapping cells on the failing
+# paths from LVT to SLVT. A swap keeps the cell's footprint and pins, so no cell moves and no wire changes, and the
+# timing seen here is the routed timing. A hold miss that is left (r14: -7.8 ps at the fast corner on 2 endpoints)
+# gets an HB4 delay cell before its flop, placed among locked cells, and only the nets of the new cells and of the
+# cells beside them are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [file normalize [info script]]]/parasitics.tcl
+source [file dirname [file normalize [info script]]]/eco_common.tcl
+load_design 5_5_rerouted.odb 5_5_rerouted.sdc
+ppf_escape_names
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_rerouted.spef
+}
+ppf_check_annotation
+
+# Read the flow's constraints with their derates, then the parasitics again (see flow/eco.tcl)
+set ::clock_tree_built 1
+source $::env(PPF_SDC_FILE)
+set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_rerouted.spef
+}
+ppf_report "rerouted, before threshold swaps"
+
+# Swap thresholds on the failing setup paths
+# The 5 ps margin covers the input capacitance of the SLVT cells, which differs slightly from LVT's. The SLVT
+# share is far below the specification's 28% (r13: 0.21% of cells).
+set_dont_use $::env(DONT_USE_CELLS)
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# The global router follows each swap through a database callback, which crashed in swapMaster (addDirtyNet) with
+# no incremental session open; it is opened here and closed after the swaps, which renews only the guides of the
+# swapped cells' nets and leaves every routed wire as it is.
+global_route -start_incremental
+if { [sta::worst_slack -max] < 5.0 } {
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    utl::error FLW 964 "Threshold swaps added the cell $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if { $old != $new } {
+    if { [regsub {_ASAP7_75t_[A-Z]+$} $old {}] != [regsub {_ASAP7_75t_[A-Z]+$} $new {}] } {
+      utl::error FLW 963 "$name changed from $old to $new, which is more than a threshold swap"
+    }
+    incr swapped
+  }
+}
+utl::info FLW 965 "Swapped the threshold of $swapped cells"
+ppf_report "after threshold swaps"
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+utl::info FLW 969 "After threshold swaps: $slew_misses slew and $load_misses load misses"
+
+# Mend hold with delay cells, and route their nets
+set block [ord::get_db_block]
+if { [sta::worst_slack -min] < 0 } {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isFiller] } {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  remove_fillers
+  unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
+  ppf_mend_hold
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] != [$inst getLocation] } {
+      lappend changed_insts $inst
+    }
+  }
+  ppf_index_rows
+  set changed_nets [dict create]
+  set neighbours [dict create]
+  foreach inst $changed_insts {
+    ppf_add_nets $inst
+    foreach other [ppf_neighbours $inst] {
+      dict set neighbours [$other getName] $other
+    }
+  }
+  dict for {name other} $neighbours {
+    ppf_add_nets $other
+  }
+  ppf_destroy_wires
+  utl::info FLW 972 "[llength $changed_insts] cells new or moved, [dict size $neighbours] neighbours, [dict size $changed_nets] nets to route again"
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  detailed_route {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+} else {
+  global_route -end_incremental
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
