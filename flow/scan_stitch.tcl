@@ -163,6 +163,7 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
 
 # Stitch the chains
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set links 0
 for { set chain 0 } { $chain < 16 } { incr chain } {
   set flops [lindex $chains $chain]
@@ -180,10 +181,26 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
   lassign [[lindex $flops end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Buffer the port
+  # The platform buffers the ports before this step, when scan_out is still a tie, so the gate would drive the
+  # port alone; sign-off's electrical check wants a buffer between every port and the logic (r14: 16 scan_out
+  # ports failed it). The buffer stands at the port, inside the core.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_net_$chain"]
+  [$gate findITerm Y] connect $gate_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buf_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect [$port getNet]
+  set pin_box [$port getBBox]
+  set core [$block getCoreArea]
+  set bx [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set by [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
 }
 
 # Report the chains
