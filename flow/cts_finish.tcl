@@ -4,8 +4,12 @@ set block [ord::get_db_block]
 
 # Balance the trunk leaves
 # The tree builder's trunk reaches the middle 80% of its sinks within 40 ps, but the sinks near the clock pin
-# came 80 ps early (run r11, trial t3). Each leaf net that arrives early gets a copy of its driver in front of
-# its sinks, in up to three rounds, until it is within PPF_TRUNK_TOLERANCE ps of the 90th percentile.
+# came 80 ps early (run r11, trial t3). Each leaf net that arrives early gets a buffer in front of its sinks, in
+# up to three rounds, until it is within PPF_TRUNK_TOLERANCE ps of the 90th percentile.
+# The pad is a BUFx2, or a BUFx4 over more than three sinks. In r14 each pad was a copy of its leaf's BUFx8: the
+# trunk runs ungated, and its 502 pads took 3.43 of the 10.25 mW of standard-cell power in the idle window
+# (make power), which put idle at 16.76% of full load against the specification's 15%. A leaf drives 2.3 sinks on
+# average (1,153 trunk sinks on 495 leaf nets), which a BUFx2 drives with far less internal power.
 proc level_one_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -56,8 +60,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { $arrival >= $target - $tolerance } {
       break
     }
-    set driver [[$net getFirstOutput] getInst]
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [level_one_pins $net] \
+    set sinks [level_one_pins $net]
+    set pad_cell [expr { [llength $sinks] > 3 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]
+    insert_buffer -buffer_cell $pad_cell -load_pins $sinks \
       -buffer_name "trunk_pad_${round}_$padded" -net_name "trunk_pad_${round}_$padded"
     incr padded
   }
