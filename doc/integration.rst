@@ -158,7 +158,7 @@ Sign-off's drop check feeds each rail at five points across each of its bumps'
 VDD bump beside the keep-out, which ``scripts/bumps.py`` leaves out: 176
 points for VDD and 170 for VSS. On r13's grid the M8 strap under that bump
 runs on across the keep-out, so the four points are left out with margin: the
-drop check sees fewer feed points than the grid has. ``make sources`` on r10 finds every point on its own
+drop check sees fewer feed points than the grid has. ``make sources`` on r14 finds every point on its own
 rail's strap.
 
 Drop and power
@@ -174,29 +174,26 @@ the block leaves.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r10
+   * - figure, r14
      - value
    * - static drop at full load, sign-off's drop check
-     - 2.95% on VDD and 2.93% on VSS (limit 2.4%), worst near (123, 99) um
-       in the channel between the first two SRAM columns
+     - 1.62% on VDD (worst at ``u_cg_filter/u_icg_clone_22``, (171.6,
+       16.5) um) and 1.56% on VSS (limit 2.4%); r10: 2.95% and 2.93%
    * - power used by the drop check (``power_mw``, ``runs/signoff.csv``)
-     - 136.9 mW, an estimate, since the SRAMs' power comes from the
+     - 141.4 mW, an estimate, since the SRAMs' power comes from the
        configured 3 mW a macro and their typical-only Liberty view
 
-The drop check fails, so the block does not yet leave you any share of the
-limit.
+The block leaves 0.78 points of the 2.4% at full load on VDD and 0.84 on
+VSS, that is about 0.97 and 1.05 points of the 3% at 1.25 times full load.
 
 Power and IR
 ~~~~~~~~~~~~
 
 ``make power`` gives the power and the static drop of each of the three
 windows of the power bench on the routed database, at the typical corner with
-the database's SPEF. The figures below come from r10's routed database (the
-ECO-stage rerun of ``6_final``, which still has r10's grid, not that of
-``bb0a447``) with ``make power`` at ``40c1438``, run as a whole from the bench
-build to the drop analysis. Because the grid is r10's, the run was given r10's
-feed points (``POWER_SOURCES``). The table is written to
-``build/power/power_ir.txt``.
+the database's SPEF. The figures below come from r14's final database with
+``make power`` at ``9af7809`` (``POWER_JOBS=6``, 2,944 s from the bench build
+to the drop analysis). The table is written to ``build/power/power_ir.txt``.
 
 .. list-table:: Power in mW (SRAM figures are estimates)
    :header-rows: 1
@@ -212,39 +209,48 @@ feed points (``POWER_SOURCES``). The table is written to
      - ratio (limit)
    * - idle
      - 16,000
-     - 1.743
-     - 0.757
-     - 0.333
-     - 2.833
-     - 4.495
-     - 7.328
-     - 4.98% (15%)
-   * - partial load
-     - 17,598
-     - 10.034
-     - 5.403
+     - 6.150
+     - 3.785
      - 0.313
-     - 15.750
+     - 10.248
+     - 4.495
+     - 14.743
+     - 16.76% (15%), not met
+   * - partial load
+     - 17,577
+     - 13.963
+     - 10.000
+     - 0.295
+     - 24.258
      - 39.466
-     - 55.216
-     - 27.71% (45%)
+     - 63.724
+     - 39.67% (45%)
    * - full load
      - 50,000
-     - 38.369
-     - 18.206
-     - 0.273
-     - 56.848
+     - 37.804
+     - 23.077
+     - 0.263
+     - 61.144
      - 39.460
-     - 96.308
+     - 100.605
      - (reference)
 
-The ratios are standard-cell power against full load, and both pass. The
-SRAM has only a typical-only abstract, so every SRAM figure is an estimate.
-The abstract puts the macro's whole dynamic energy on its clock pin, 1.345 pJ
-on each edge, whatever ``ce_in`` is. The SRAM column therefore charges
-2.69 pJ for every clocked cycle, as if each were an access, and it is what the
-total and the drop analysis use. Charged only for the accesses, the same
-energy gives a much lower figure:
+The ratios are standard-cell power against full load. The partial-load ratio
+passes; the idle ratio does not (r10's database: 4.98%). In the idle window
+the standard-cell power sits in the ungated top of the clock tree: 502 trunk
+pads 3.43 mW, 487 trunk leaf buffers 2.61 mW, 96 upper trunk buffers 1.50 mW
+and 144 stage buffers over ungated groups 1.01 mW. The clock structure clones
+each root gate (1,014 clones) and hangs the clones on the trunk, which
+therefore toggles 1,153 sinks every cycle, idle or not. A smaller pad cell
+(``9db14cd``) and fewer root-gate clones are the changes in hand; neither has
+run in a rebuild, so the block does not yet meet the idle limit.
+
+The SRAM has only a typical-only abstract, so every SRAM figure is an
+estimate. The abstract puts the macro's whole dynamic energy on its clock pin,
+1.345 pJ on each edge, whatever ``ce_in`` is. The SRAM column therefore
+charges 2.69 pJ for every clocked cycle, as if each were an access, and it is
+what the total and the drop analysis use. Charged only for the accesses, the
+same energy gives a much lower figure:
 
 .. list-table:: SRAM estimates in mW
    :header-rows: 1
@@ -260,7 +266,7 @@ energy gives a much lower figure:
      - 1.805
      - 1.805
    * - partial load
-     - 693
+     - 697
      - 39.466
      - 1.911
      - 1.805
@@ -275,10 +281,10 @@ edge, counted by the power bench and matched against the activity file. The
 line buffers hold only the rows above the current superblock row, so each
 macro is enabled in 0.3% to 1.1% of the full-load window. The test frames are
 512x96, with one superblock boundary in 96 rows. A 4K frame has one in 64
-rows, which should give about 1.5 times as many accesses a cycle (not run). In the idle window the
-clocks of the 13 line-buffer macros are gated, and only the unpacker's macro
-(``u_side_unpack/u_lb_side/u_macro``) is clocked, which the abstract charges
-2.69 mW.
+rows, which should give about 1.5 times as many accesses a cycle (not run). In
+the idle window the clocks of the 13 line-buffer macros are gated, and only
+the unpacker's macro (``u_side_unpack/u_lb_side/u_macro``) is clocked, which
+the abstract charges 2.69 mW.
 
 .. list-table:: Static drop at the worst pin
    :header-rows: 1
@@ -287,31 +293,30 @@ clocks of the 13 line-buffer macros are gated, and only the unpacker's macro
      - power
      - VDD
      - VSS
-   * - sign-off's ir check, r10's whole run
-     - 136.9 mW
-     - 2.95% (20.7 mV)
-     - 2.93% (20.5 mV)
+   * - sign-off's ir check, r14's whole run
+     - 141.4 mW
+     - 1.62%
+     - 1.56%
    * - flow's analyzer, idle
-     - 7.33 mW
-     - 0.66% (4.64 mV)
-     - 0.61% (4.27 mV)
+     - 14.74 mW
+     - 0.39% (2.76 mV)
+     - 0.40% (2.83 mV)
    * - flow's analyzer, partial load
-     - 55.22 mW
-     - 1.85% (12.9 mV)
-     - 1.81% (12.7 mV)
+     - 63.72 mW
+     - 0.84% (5.87 mV)
+     - 0.84% (5.91 mV)
    * - flow's analyzer, full load
-     - 96.31 mW
-     - 2.18% (15.2 mV)
-     - 2.13% (14.9 mV)
+     - 100.61 mW
+     - 1.06% (7.42 mV)
+     - 1.42% (9.95 mV)
 
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
-window's instance power, the SRAMs at their clocked figure. Sign-off's ir
-check adds 3 mW more to every macro (42 mW in all), and it ran on the
-database of r10's whole sign-off run, before the ECO-stage rerun, so its
-figure is not the same case as the full-load row. The full-load row is below
-2.4% mainly because it lacks those 42 mW. The flow's analyzer also reads about
-5% below sign-off on the same case (section "Power grid" of the plan). Only
-sign-off's ir check decides the limit of 2.4%.
+window's instance power, the SRAMs at their clocked figure, fed at the bumps'
+points on the M8 and M9 straps (``signoff/ppf.power.toml``). Sign-off's ir
+check runs its own workload power (141.4 mW, 3 mW more on every macro) on the
+same database; only it decides the limit of 2.4%, and it passes. The power
+run ended before the sign-off run wrote its report, so ``power_ir.txt`` shows
+no sign-off drop beside its own.
 
 To run it on another build folder, give that folder as ``POWER_FROM``. The
 database, netlist and SPEF are then read from its

@@ -181,3 +181,15 @@ without macros.
      - 0
      - 0 (router); sign-off's drc passes
      - 
+   * - `r14 <r14-eco-mend-and-signoff.rst>`__
+     - ``31265ae`` (flow ``5221965``)
+     - GDS from the synthesized netlist in r13's build folder, ECO with the
+       slew mend, whole sign-off run (SIGNOFF FAIL: 26 passed, slack open,
+       electrical's port_buffers failing)
+     - 139,234
+     - -37.7 (final database, its extraction; sign-off's slack check the same)
+     - -462.5 (32 endpoints)
+     - -7.8 ps at the fast corner (2 endpoints); shift mode met
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 30,438 (sign-off)

@@ -8,58 +8,50 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Routed layout](runs/r13-route.png)
+![Routed layout](runs/r14-route.png)
 
-The picture is the flow's own view of the final database of run r13 (RTL of
-`31265ae`, flow of `cd69381` with the ECO routing of `573c7cd`), scaled down:
-the SRAM columns stand in the middle, each channel between them carrying the
-macros' pins, and the keep-out is the empty square at the north-east corner.
+The picture is the flow's own view of the final database of run r14 (RTL of
+`31265ae`, flow of `5221965`), scaled down: the SRAM columns stand in the
+middle, each channel between them carrying the macros' pins, and the keep-out
+is the empty square at the north-east corner.
 
-**Status: not signed off.** Run r13 rebuilt the block from an empty build
-folder with every change since r12 and took it to a GDS: detailed routing
-converged to 0 violations (56 minutes), the ECO stage repaired slew, setup
-and hold on the routed database and routed it again to 0 violations, and the
-final stage wrote the GDS (`runs/r13-rebuild-route-eco.rst`). A whole
-`signoff run --record` on that database (1 h 33 min) ended SIGNOFF FAIL:
-19 checks passed, 7 failed only on pending rows written before they passed
-(routing, drc, lvs, rtl, clocks, ir) or on an allowance that no longer
-applied (structure), and slack and electrical are open. The stale rows and
-the allowance are removed, so slack and electrical are the only open checks;
-no whole run has yet confirmed that verdict. `runs/signoff.csv` holds the
-run's figures. What is open is listed with its figure and cause in
+**Status: not signed off.** Run r14 rebuilt the block from the synthesized
+netlist with every change since r13 and took it to a GDS: detailed routing
+converged to 0 violations (62 minutes), the ECO stage repaired slew, load,
+setup and hold on the routed database, split the loads of the nets that
+repair left over the slew limit, and routed it again in full to 0 violations
+(`runs/r14-eco-mend-and-signoff.rst`). A whole `signoff run --record` on that
+database (1 h 14 min) ended SIGNOFF FAIL: 26 checks passed, electrical failed
+one item (port_buffers) and slack is open. `runs/signoff.csv` holds its
+figures. What is open is listed with its figure and cause in
 `signoff/pending`:
 
-- Timing of the final database (`make flow-timing`, functional SDC, its own
-  extraction): setup -31.2 ps at the slow corner on 5 endpoints (r12 before
-  its ECO: -272.4 ps on 639), hold -6.5 ps at the fast corner on 279
-  endpoints, the slow corner's hold met. The line buffer's final stream is
-  now registered at its input (`31265ae`), which removed r12's worst path, a
-  clock-gating check 272.4 ps short.
-- The ECO stage's repair timed its new wires by estimate and left +2.8 ps;
-  since the repaired database is routed again in full, the routed wires moved
-  the worst path by 34 ps. The stage now repairs with 35 ps of setup and 7 ps
-  of hold margin (`fe1ef15`), which has not been run yet.
-- Sign-off adds a hold miss in the shift mode, `core_rst_n` to
-  `u_core_rst_sync/meta` by 20.2 ps at every corner, which the flow never
-  repaired because its SDC dropped hold on the reset inputs; it now times it
-  (`986e0d4`, not yet run).
-- Electrical: 58 slew misses at the slow corner (worst 0.50 ns at the
-  scan-enable pins of two cloned bank gates, limit 0.32 ns) and 2 loads 5%
-  over, left by the full reroute after the ECO's 5% repair; the ECO now
-  repairs with the tree stage's 20% margins (`f5a8f7e`, not yet run).
-- Clock tree on the final database (`make clock-report`): 137.4 ps of skew at
-  the slow corner and 94.5 ps at the fast one (r10: 706.6 ps), no clock pin
-  over 60 ps, the SRAMs 13.0 ps from the registers. Sign-off's clocks check
-  passes; the project's own measure, which also compares each port
-  register's early arrival with the mean, puts one 87.6 ps from it.
-- Synthesis keeps the flops' names and does not recode or merge them
-  (`c614f38`, `ff74338`), and sign-off's rtl check passes on r13.
-- The grid of r11 (`bb0a447`) on a routed database: sign-off's drop check
-  passes with 1.63% on VDD and 1.53% on VSS at full load (limit 2.4%; r10:
-  2.95%).
-- `make check-floorplan-final`, `make vt-mix` (0.21% SLVT) and `make sources`
-  pass on r13's final database, and `make views` builds the hand-off views,
-  whose check passes.
+- Slack: setup -37.7 ps at the slow corner on 32 endpoints (enables of
+  cloned bank gates), hold -7.8 ps at the fast corner on 2 endpoints (one
+  scan link), the same in both modes; `make flow-timing` gives the same
+  figures. The ECO's repair ended at +35.4 ps on estimated wires, and the full
+  reroute after it moved the worst path by 73 ps. A last ECO stage
+  (`fdd5bda`) now swaps thresholds on the routed database, which moves no
+  wire (trial on r14's database: +6.5 ps with 6 cells), and mends hold
+  locally; it has not run in a rebuild.
+- Electrical: every slew and load item passes (r13: 58 slew and 2 load
+  misses); port_buffers fails on the 16 scan_out ports, which the scan
+  stitching's gates drive with no buffer (also so on r13, hidden under that
+  run's pending row). `9a91a1e` buffers them; not yet run in a rebuild.
+- Idle power: `make power` on r14 gives 16.76% of full load against 15%
+  (r10: 4.98%). The ungated trunk of the clock structure carries it (502
+  trunk pads, 487 leaf buffers). `9db14cd` pads with BUFx2 instead of copies
+  of the leaf's BUFx8; a tree-stage trial from r14's placed database cut the
+  pads' power from 3.41 to 2.24 mW, not enough margin on its own.
+- Clock tree on the final database (`make clock-report`): 136.5 ps of skew at
+  the slow corner and 102.8 ps at the fast one, against the plan's 100 ps
+  (r10: 706.6 ps); no register clock pin over 60 ps; sign-off's clocks check
+  passes.
+- Passing on r14: routing, drc, lvs, rtl, ir (1.62% on VDD, 1.56% on VSS at
+  full load), clocks, crossings, equiv, gatesim, bench, coverage, mutants and
+  the rest of sign-off's checks; the project's `check-floorplan-final`,
+  `vt-mix` (0.29% SLVT), `sources`, `scan-shift` (16 of 16 chains),
+  `four-state` (23 of 23) and `views-check`.
 
 ## RTL freeze
 
@@ -91,24 +83,24 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
-| setup, slow corner, functional mode | no negative slack | -31.2 ps on r13's final database, 5 endpoints (`u_cdef_filter/row_height[3]` to `step_in_row`, and `u_linebuf/pos_third[2][0]` to four `dr_luma` bits); `make flow-timing` and sign-off's slack check agree to 0.1 ps. Earlier: r12 routed before its ECO -272.4 ps (639 endpoints), r10 -387.3 ps | r13, `signoff run` (slack) and `make flow-timing`, flow `573c7cd` |
-| hold, both corners and modes | no negative slack | r13's final database: -6.5 ps at the fast corner on 279 endpoints (SRAM write data and flop links), met at the slow corner in the functional mode; in the shift mode `core_rst_n` to `u_core_rst_sync/meta` misses by 20.2 ps at every corner (280 endpoints at the fast one). Earlier: r12 before its ECO -80.2 ps fast (2,756 endpoints), r10 -209.1 ps | r13, `signoff run` (slack), flow `573c7cd` |
-| sign-off checks, whole run | pass | r13: SIGNOFF FAIL with 19 checks passed; routing, drc, lvs, rtl, clocks and ir failed only on their stale pending rows and structure on a stale allowance (all removed; `--only structure` then passes); slack and electrical open (`signoff/pending`). r10: eight checks open | r13, `signoff run --record` on the tree of `573c7cd` (1 h 33 min) |
-| detailed routing (router's own count) | no violation | 0 after the main routing (56 minutes, 12 threads) and 0 after the ECO's full reroute (50 minutes); r12: 7, r10: 61,274 after one iteration ; sign-off's routing check passes | r13, flow `cd69381`, `573c7cd` |
-| setup and hold, signed off | no negative slack | not met: setup -31.2 ps at SS, hold -6.5 ps at FF and -20.2 ps in the shift mode (see the two rows above) | r13, `signoff run` (slack) |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 137.4 ps slow, 94.5 ps fast, 109.9 ps typical on the final database with its SPEF; insertion 327.0 to 464.4 ps slow; no register clock pin over 60 ps (worst 58.5 ps slow, 46.3 ps typical); the SRAMs 13.0 ps from the registers; port registers up to 87.6 ps from the mean (project's measure, late and early arrivals). r10: 706.6 ps ; sign-off's clocks check passes (clock slew and port-register skew) | r13, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258; `check-floorplan-final` passes | r13 |
-| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked, 45,230 of 45,230 scan flops on chains | `make scan-shift`, r13 |
-| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r13 |
-| SLVT share | at most 28% of cells | 337 of 157,018 cells (0.21%) on the final netlist | `make vt-mix`, r13 |
-| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 157,018 on the final netlist (tree, repair and hold cells) | r13, `31265ae` |
-| outline | 3:2 at 54% | 358.452 x 238.950 um, 55.0% placed | r13 |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 1.63% on VDD and 1.53% on VSS at full load (141 mW), sign-off's ir check passes; fed at the bumps' 176 and 170 points on the M8 and M9 straps. r10: 2.95% and 2.93% | r13, `signoff run` (ir) |
-| idle standard-cell power | at most 15% of full load | 4.98% (2.833 of 56.848 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access) | r10's database, `make power` at `40c1438` |
-| partial-load standard-cell power | at most 45% of full load | 27.71% (15.750 of 56.848 mW), same database; SRAMs 39.466 mW more (estimate, as above) | r10's database, `make power` at `40c1438` |
-| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r13's whole run, `31265ae` |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | r13's whole run |
-| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r13's whole run |
+| setup, slow corner, functional mode | no negative slack | -37.7 ps on r14's final database, 32 endpoints (`u_cdef_filter/s1_valid` and others to ENA pins of cloned bank gates); `make flow-timing` and sign-off's slack check agree to 0.1 ps. Earlier: r13 -31.2 ps (5 endpoints), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r14, `signoff run` (slack) and `make flow-timing`, flow `5221965` |
+| hold, both corners and modes | no negative slack | r14's final database: -7.8 ps at the fast corner on 2 endpoints and -4.1 ps at the typical one on 1 (the scan link `u_linebuf/cm_wdata[109]` to `dr_chroma[119]`), in both modes; the shift mode's `core_rst_n` path is met (r13: -20.2 ps). Earlier: r13 -6.5 ps fast (279 endpoints), r10 -209.1 ps | r14, `signoff run` (slack), flow `5221965` |
+| sign-off checks, whole run | pass | r14: SIGNOFF FAIL with 26 checks passed; electrical fails port_buffers (16 scan_out ports without a buffer; every slew and load item passes), slack open. r13: 19 passed, slack and electrical open; r10: eight checks open | r14, `signoff run --record` on the tree of `5221965` plus `signoff/pending` of that run (1 h 14 min) |
+| detailed routing (router's own count) | no violation | 0 after the main routing (62 minutes, 12 threads, peak 47.0 GB) and 0 after the ECO's full reroute (53 minutes); r10: 61,274 after one iteration; sign-off's routing check passes | r14, flow `5221965` |
+| setup and hold, signed off | no negative slack | not met: setup -37.7 ps at SS, hold -7.8 ps at FF (see the two rows above) | r14, `signoff run` (slack) |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 136.5 ps slow, 102.8 ps fast, 114.6 ps typical on the final database with its SPEF; latest insertion 459.5 ps slow; no register clock pin over 60 ps (worst 59.0 ps slow); the SRAMs 11.5 ps from the registers; port registers up to 85.5 ps from the mean (project's measure). r10: 706.6 ps; sign-off's clocks check passes | r14, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,998 to 3,003 flops and one of 258; `check-floorplan-final` passes | r14 |
+| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r14 |
+| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r14 |
+| SLVT share | at most 28% of cells | 493 of 167,452 cells (0.29%) on the final netlist | `make vt-mix`, r14 |
+| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 167,452 on the final netlist (tree, repair and 21,274 HB hold cells) | r14, `31265ae` |
+| outline | 3:2 at 54% | 358.452 x 238.950 um, 55% placed | r14 |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 1.62% on VDD and 1.56% on VSS at full load (141.4 mW), sign-off's ir check passes; the flow's analyzer with `make power`'s windows: 1.06% / 1.42% full, 0.84% / 0.84% partial, 0.39% / 0.40% idle. r10: 2.95% and 2.93% | r14, `signoff run` (ir), `make power` at `9af7809` |
+| idle standard-cell power | at most 15% of full load | **not met**: 16.76% (10.248 of 61.144 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r10's database: 4.98% | r14, `make power` at `9af7809` |
+| partial-load standard-cell power | at most 45% of full load | 39.67% (24.258 of 61.144 mW), same database; SRAMs 39.466 mW more (estimate, as above). r10: 27.71% | r14, `make power` at `9af7809` |
+| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r14's whole run, `31265ae` |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | r14's whole run |
+| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r14's whole run |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r10's placed database, `315639e` |
 
 ## Using it
