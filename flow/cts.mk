@@ -10,7 +10,11 @@ export PPF_STAGE_BUFFER  = BUFx5_ASAP7_75t_L
 export PPF_MACRO_BUFFER  = BUFx8_ASAP7_75t_L
 export PPF_LEAF_FANOUT   = 20
 export PPF_LEAF_SPAN     = 24
-export PPF_BRANCH_FANOUT = 5
+# Eight leaf groups a root gate: each root-gate clone is a trunk sink, and the trunk toggles in the idle window.
+# With 5, r14's 1,014 clones put idle at 16.76% of full load (15% allowed). A tree-stage trial from r14's placed
+# database with 8 and the BUFx2 pads: 819 clones, 413 trunk leaf nets (495), and the trunk's pads and buffers
+# 5.20 mW at the typical corner with placement parasitics where r14's tree had 7.57 mW.
+export PPF_BRANCH_FANOUT = 8
 export PPF_BRANCH_SPAN   = 50
 export PPF_TRUNK_TOLERANCE = 15
 # Port registers are brought within this many ps of their clock's mean arrival at the tree stage, 10 ps inside

@@ -287,7 +287,22 @@ Each follows from a figure above; none has run in a rebuild yet.
   port_buffers). ``make stitch-gp`` and ``make check-floorplan-stitched``
   pass with it on this run's globally placed database.
 - ``9db14cd``: trunk pads are BUFx2 (BUFx4 over more than three sinks), not
-  copies of the leaf's BUFx8, for the idle ratio.
+  copies of the leaf's BUFx8, for the idle ratio. Tree-stage trial from this
+  run's placed database (``report_power`` at the typical corner, placement
+  parasitics, clock activity only): the pads fell from 3.41 mW (502 BUFx8)
+  to 2.24 mW (620), and the clock group from 44.83 to 43.52 mW, which would
+  leave idle at about 14.9%, too close to 15%.
+- The next commit takes ``PPF_BRANCH_FANOUT`` from 5 to 8. Trial with both
+  changes: 819 root-gate clones (1,014), 413 trunk leaf nets (495), pads
+  1.95 mW and trunk buffers 3.24 mW (r14's tree: 3.41 and 4.16), clock group
+  42.11 mW. Setup after the tree's repair read -27.7 ps and hold -7.4 ps with
+  placement parasitics (r14's tree: -10.1 and -10.6 ps); the skew of the
+  trial tree was not measured.
+- ``eco_vt.tcl`` trial on this run's rerouted database: the swaps as above,
+  then one HB4 cell for the scan link's hold; the local route stopped with
+  DRT-1231 on ``u_side_unpack/queue[12][39]/D``, a cell that it had not
+  touched, and the stage now reroutes the nets of the cells that the error
+  names and tries again.
 
 Not run
 -------
