@@ -41,8 +41,11 @@ figures. What is open is listed with its figure and cause in
 - Idle power: `make power` on r14 gives 16.76% of full load against 15%
   (r10: 4.98%). The ungated trunk of the clock structure carries it (502
   trunk pads, 487 leaf buffers). `9db14cd` pads with BUFx2 instead of copies
-  of the leaf's BUFx8; a tree-stage trial from r14's placed database cut the
-  pads' power from 3.41 to 2.24 mW, not enough margin on its own.
+  of the leaf's BUFx8, and `6cb2527` gives each root gate eight leaf groups
+  instead of five; a tree-stage trial from r14's placed database with both
+  took the trunk's pads and buffers from 7.57 to 5.20 mW (typical corner,
+  placement parasitics), which would put idle near 13%. Neither has run in a
+  rebuild.
 - Clock tree on the final database (`make clock-report`): 136.5 ps of skew at
   the slow corner and 102.8 ps at the fast one, against the plan's 100 ps
   (r10: 706.6 ps); no register clock pin over 60 ps; sign-off's clocks check
