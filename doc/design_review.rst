@@ -8,14 +8,16 @@ carries (or the reason for none), and the test or run that covers it. Bench
 runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``).
 
 The evidence is run r13 (RTL of ``31265ae``, flow of ``cd69381`` with the
-ECO routing of ``573c7cd``) unless a row says otherwise. In r13's whole
-sign-off run every bench run passes on the RTL (sign-off's bench check, 16 of
-16 items) and on the netlists (gatesim, 24 of 24 items), and the crossing
-check passes. On the final netlist the four-state simulation (``make
-four-state``) keeps 23 of 23 control outputs known in every sampled cycle
-after reset, and the scan shift simulation (``make scan-shift``) shifts 16 of
-16 chains. Sign-off's slack and electrical checks are open (row 13); its
-clocks and drop checks pass (rows 13 and 6).
+ECO routing of ``573c7cd``) unless a row says otherwise. Run r14 (flow of
+``5221965``, ``runs/r14-eco-mend-and-signoff.rst``) repeated the whole
+sign-off run on a rebuilt database: every bench run passes on the RTL (16 of
+16 items) and on the netlists (gatesim, 24 of 24), the crossing, clocks,
+drop (1.62% and 1.56%) and rtl checks pass, the four-state simulation keeps
+23 of 23 control outputs known and the scan shift simulation shifts 16 of 16
+chains. Sign-off's slack check is open (setup -37.7 ps, hold -7.8 ps) and
+its electrical check fails one item, port_buffers on the scan_out ports
+(row 13); every slew and load item passes. ``make power`` on r14 misses the
+idle ratio (16.76% against 15%).
 
 .. list-table::
    :header-rows: 1
