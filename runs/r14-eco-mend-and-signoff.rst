@@ -302,7 +302,10 @@ Each follows from a figure above; none has run in a rebuild yet.
   then one HB4 cell for the scan link's hold; the local route stopped with
   DRT-1231 on ``u_side_unpack/queue[12][39]/D``, a cell that it had not
   touched, and the stage now reroutes the nets of the cells that the error
-  names and tries again.
+  names and tries again. A trial of that retry (8 threads) stopped again on
+  another untouched cell (``u_cdef_dir/e1[3][9]/SE``) and was stopped in its
+  third attempt, so the local hold route does not yet work; until it does,
+  a hold miss left after the swaps stops the flow there.
 
 Not run
 -------

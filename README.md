@@ -33,7 +33,9 @@ figures. What is open is listed with its figure and cause in
   reroute after it moved the worst path by 73 ps. A last ECO stage
   (`fdd5bda`) now swaps thresholds on the routed database, which moves no
   wire (trial on r14's database: +6.5 ps with 6 cells), and mends hold
-  locally; it has not run in a rebuild.
+  locally; its local route stopped twice with DRT-1231 on cells that it had
+  not touched in the trial, so the hold part does not work yet, and the
+  stage has not run in a rebuild.
 - Electrical: every slew and load item passes (r13: 58 slew and 2 load
   misses); port_buffers fails on the 16 scan_out ports, which the scan
   stitching's gates drive with no buffer (also so on r13, hidden under that
