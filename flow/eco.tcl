@@ -137,8 +137,10 @@ unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ 
 # flow/eco_route.tcl routes the repaired database again in full, which moves every path, and repair times the new
 # wires by estimate. In r13 the repair left setup at +2.8 ps and hold at 0, and the routed database then read
 # -31.2 ps of setup at the slow corner (5 endpoints) and -6.5 ps of hold at the fast one (279 endpoints), so the
-# repair aims that far above 0 (ps, the SDC's unit).
-set ::env(SETUP_SLACK_MARGIN) 35
+# repair aims that far above 0 (ps, the SDC's unit). In r14 the repair reached its 35 ps margin (+35.4 ps by
+# estimate) and the routed database read -37.7 ps, a slip of 73 ps on the ENA pins of cloned bank gates, so the
+# setup margin is now 75 ps. Hold read -7.8 ps after its 7 ps margin on 2 scan links, which flow/eco_vt.tcl mends.
+set ::env(SETUP_SLACK_MARGIN) 75
 set ::env(HOLD_SLACK_MARGIN) 7
 if { $setup_worst < $::env(SETUP_SLACK_MARGIN) } {
   repair_timing_helper -setup

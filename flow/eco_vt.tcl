@@ -120,41 +120,55 @@ if { [sta::worst_slack -min] < 0 } {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
   # An incremental detailed route can stop with DRT-1231 on a pin of a cell that it did not touch (r13's ECO, and
-  # the trial of this stage on r14: u_side_unpack/queue[12][39]/D). The pins are read from this session's log,
-  # their nets lose their wires too, and the route runs again, up to three times.
+  # the trial of this stage on r14: u_side_unpack/queue[12][39]/D, then u_cdef_dir/e1[3][9]/SE after the first
+  # retry). The pins are read from this session's log, their nets lose their wires too, and the route runs again,
+  # up to four times. If it still stops, every signal wire is destroyed and the router starts again from the
+  # guides, as flow/eco_route.tcl does, which moves every path (r14: 73 ps on the worst setup path) but gives a
+  # routed database; the log says so (FLW-997) and the timing below is read after it.
   set log_file $::env(LOG_DIR)/5_6_eco_vt.log
+  set full_reroute 0
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route {*}$route_args } message] } {
       break
     }
-    if { $attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file] } {
+    if { $full_reroute || ![string match *DRT-1231* $message] || ![file exists $log_file] } {
       utl::error FLW 992 "Detailed routing failed: $message"
     }
-    set stream [open $log_file r]
-    set text [read $stream]
-    close $stream
     set nets 0
-    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
-      set inst [$block findInst $inst_name]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if { $inst == "NULL" } {
-        utl::error FLW 993 "DRT-1231 names $pin, whose cell is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr nets
+    if { $attempt < 5 } {
+      set stream [open $log_file r]
+      set text [read $stream]
+      close $stream
+      foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+        set inst [$block findInst $inst_name]
+        if { $inst == "NULL" } {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if { $inst == "NULL" } {
+          utl::error FLW 993 "DRT-1231 names $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+          }
         }
       }
     }
     if { $nets == 0 } {
-      utl::error FLW 995 "DRT-1231, but no routed net on the pins that it names"
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+      set full_reroute 1
+      utl::warn FLW 997 "Detailed routing stopped with DRT-1231 after [expr { $attempt - 1 }] retries; the wires of all $nets routed signal nets are destroyed and the router starts again from the guides"
+    } else {
+      utl::warn FLW 996 "Detailed routing stopped with DRT-1231; $nets nets of the cells it names lose their wires, attempt [expr { $attempt + 1 }]"
     }
-    utl::warn FLW 996 "Detailed routing stopped with DRT-1231; $nets nets of the cells it names lose their wires, attempt [expr { $attempt + 1 }]"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
