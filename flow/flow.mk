@@ -126,21 +126,34 @@ $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 # 5_route.odb. ECO_REPAIR = 0 only times
 # the routed database and passes it on. ECO_REPAIR is in the stage's stamp,
 # so that a change of it redoes the stage.
+# The full reroute takes about an hour, and the session that runs it can end before the last stage. The rerouted
+# database is therefore kept with a hash of everything that made it (the routed database and the scripts before
+# flow/eco_vt.tcl); when that hash is unchanged, the stage starts again at flow/eco_vt.tcl.
 ECO_REPAIR   ?= 1
 ECO_INPUTS   += flow/eco_extract.tcl flow/eco_vt.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
+ECO_MAIN_INPUTS = $(filter-out flow/eco_vt.tcl,$(ECO_INPUTS))
+REROUTED_ODB := $(FLOW_RESULTS)/5_5_rerouted.odb
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
 $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR):
 	@mkdir -p $(FLOW_STAMPS) && touch $@
 $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
-	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_fillcell.spef
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_5_rerouted.odb
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef
-	if [ ! -f $(ROUTED_ODB) ]; then \
+	rm -f $(ROUTED_ODB) $(FLOW_RESULTS)/5_route.sdc
+	main=$$(sha256sum $(DRT_ODB) $(ECO_MAIN_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(REROUTED_ODB) ] && [ -f $(FLOW_RESULTS)/5_5_rerouted.sdc ] && [ -f $(FLOW_RESULTS)/5_5_rerouted.spef ] \
+		&& [ -f $(REROUTED_ODB).sha ] && [ "$$(cat $(REROUTED_ODB).sha)" = "$$main" ]; then \
+		echo "flow: 5_5_rerouted.odb was made from the same inputs; the stage starts again at flow/eco_vt.tcl"; \
+	else \
+		rm -f $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(REROUTED_ODB) $(REROUTED_ODB).sha; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract || exit 1; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+			PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef || exit 1; \
+		if [ -f $(ROUTED_ODB) ]; then exit 0; fi; \
 		test -f $(FLOW_RESULTS)/5_4_eco_placed.odb || { echo "flow: the ECO stage wrote no database"; exit 1; }; \
-		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route; \
-		test -f $(FLOW_RESULTS)/5_5_rerouted.odb || { echo "flow: the ECO routing wrote no database"; exit 1; }; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route || exit 1; \
+		test -f $(REROUTED_ODB) || { echo "flow: the ECO routing wrote no database"; exit 1; }; \
+		echo "$$main" > $(REROUTED_ODB).sha; \
+	fi
+	if [ ! -f $(ROUTED_ODB) ]; then \
 		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_6_eco_vt; \
 	fi
 	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
