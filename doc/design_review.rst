@@ -17,7 +17,11 @@ drop (1.62% and 1.56%) and rtl checks pass, the four-state simulation keeps
 chains. Sign-off's slack check is open (setup -37.7 ps, hold -7.8 ps) and
 its electrical check fails one item, port_buffers on the scan_out ports
 (row 13); every slew and load item passes. ``make power`` on r14 misses the
-idle ratio (16.76% against 15%).
+idle ratio (16.76% against 15%). Run r15 (``runs/r15-clean-rebuild.rst``),
+a rebuild from an empty build folder with the changes made after r14, has
+passed detailed routing (0 violations) and the ECO's repair; its tree reads
+172.8 ps of skew at the tree stage (the plan's budget is 100 ps), and its final
+stage, sign-off run and power run have not run.
 
 .. list-table::
    :header-rows: 1

@@ -664,6 +664,15 @@ about 48 ps of the skew is the derates' share of 500 ps of insertion. The
 flow's own estimate puts the worst port register 106.5 ps from the mean at the
 slow corner, over the 50 ps limit. Sign-off did not judge this database.
 
+Run r15 (flow of ``2cb87be``: trunk pads of BUFx2 or BUFx4, eight leaf groups
+a root gate) measures 172.8 ps of skew at the slow corner at ``4_cts``
+(147.5 fast, 154.5 typical), latest insertion 576.5 ps, worst register clock
+slew 53.6 ps, the SRAMs 0.6 ps from the registers' mean, and the worst port
+register 111.4 ps from the mean (``runs/r15-clean-rebuild.rst``). The slew
+and SRAM budgets are met; skew, insertion and the port registers' measure
+are not. On r14's final database sign-off's clocks check passed with 136.5
+ps of skew by this measure.
+
 Test
 ----
 

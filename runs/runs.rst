@@ -193,3 +193,14 @@ without macros.
      - 0
      - 0 (router); sign-off's drc passes
      - 30,438 (sign-off)
+   * - `r15 <r15-clean-rebuild.rst>`__
+     - ``31265ae`` (flow ``2cb87be``)
+     - clean rebuild from an empty build folder; detailed routing converged,
+       ECO repaired; R15_STAGE
+     - 139,234
+     - -69.7 (routed, before the ECO; its own extraction)
+     - -46,958 (297 endpoints)
+     - -48.2 ps at the fast corner, before the ECO
+     - 0
+     - 0 (router, main routing)
+     - 

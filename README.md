@@ -15,16 +15,26 @@ The picture is the flow's own view of the final database of run r14 (RTL of
 middle, each channel between them carrying the macros' pins, and the keep-out
 is the empty square at the north-east corner.
 
-**Status: not signed off.** Run r14 rebuilt the block from the synthesized
-netlist with every change since r13 and took it to a GDS: detailed routing
-converged to 0 violations (62 minutes), the ECO stage repaired slew, load,
-setup and hold on the routed database, split the loads of the nets that
-repair left over the slew limit, and routed it again in full to 0 violations
-(`runs/r14-eco-mend-and-signoff.rst`). A whole `signoff run --record` on that
-database (1 h 14 min) ended SIGNOFF FAIL: 26 checks passed, electrical failed
-one item (port_buffers) and slack is open. `runs/signoff.csv` holds its
-figures. What is open is listed with its figure and cause in
-`signoff/pending`:
+**Status: not signed off.** The last complete run is r14: it rebuilt the
+block from the synthesized netlist with every change since r13 and took it to
+a GDS: detailed routing converged to 0 violations (62 minutes), the ECO stage
+repaired slew, load, setup and hold on the routed database, split the loads
+of the nets that repair left over the slew limit, and routed it again in full
+to 0 violations (`runs/r14-eco-mend-and-signoff.rst`). A whole `signoff run
+--record` on that database (1 h 14 min) ended SIGNOFF FAIL: 26 checks passed,
+electrical failed one item (port_buffers) and slack is open.
+`runs/signoff.csv` holds its figures. What is open is listed with its figure
+and cause in `signoff/pending`.
+
+Run r15 (`runs/r15-clean-rebuild.rst`) rebuilds the block from an empty build
+folder with the changes made after r14 (scan_out buffers, the lighter trunk,
+eight leaf groups a root gate, the last ECO stage and a 75 ps setup margin in
+the ECO's repair). It has converged in detailed routing (0 violations, 2 h)
+and passed the ECO's repair (+75.2 ps by estimate); R15_STATE. Its
+clock tree misses the plan's skew budget at the tree stage (172.8 ps at the
+slow corner against 100 ps). The final stage, the whole sign-off run, the
+power run and the views have not run on it, so the figures below are still
+r14's.
 
 - Slack: setup -37.7 ps at the slow corner on 32 endpoints (enables of
   cloned bank gates), hold -7.8 ps at the fast corner on 2 endpoints (one
@@ -34,24 +44,28 @@ figures. What is open is listed with its figure and cause in
   (`fdd5bda`) now swaps thresholds on the routed database, which moves no
   wire (trial on r14's database: +6.5 ps with 6 cells), and mends hold
   locally; its local route stopped twice with DRT-1231 on cells that it had
-  not touched in the trial, so the hold part does not work yet, and the
-  stage has not run in a rebuild.
+  not touched in the trial. `2cb87be` lets it retry four times and then
+  route again from the guides, and raises the ECO's setup margin to 75 ps
+  after r14's 73 ps slip; r15 is the first rebuild with both, and its last
+  ECO stage has not yet run.
 - Electrical: every slew and load item passes (r13: 58 slew and 2 load
   misses); port_buffers fails on the 16 scan_out ports, which the scan
   stitching's gates drive with no buffer (also so on r13, hidden under that
-  run's pending row). `9a91a1e` buffers them; not yet run in a rebuild.
+  run's pending row). `9a91a1e` buffers them; r15 carries them, and
+  sign-off has not yet read it.
 - Idle power: `make power` on r14 gives 16.76% of full load against 15%
   (r10: 4.98%). The ungated trunk of the clock structure carries it (502
   trunk pads, 487 leaf buffers). `9db14cd` pads with BUFx2 instead of copies
   of the leaf's BUFx8, and `6cb2527` gives each root gate eight leaf groups
   instead of five; a tree-stage trial from r14's placed database with both
   took the trunk's pads and buffers from 7.57 to 5.20 mW (typical corner,
-  placement parasitics), which would put idle near 13%. Neither has run in a
-  rebuild.
+  placement parasitics), which would put idle near 13%. r15 is built with
+  both (817 root-gate clones, 926 trunk sinks against r14's 1,153); its
+  power has not yet been measured.
 - Clock tree on the final database (`make clock-report`): 136.5 ps of skew at
   the slow corner and 102.8 ps at the fast one, against the plan's 100 ps
   (r10: 706.6 ps); no register clock pin over 60 ps; sign-off's clocks check
-  passes.
+  passes. r15's tree reads 172.8 ps at the slow corner at the tree stage.
 - Passing on r14: routing, drc, lvs, rtl, ir (1.62% on VDD, 1.56% on VSS at
   full load), clocks, crossings, equiv, gatesim, bench, coverage, mutants and
   the rest of sign-off's checks; the project's `check-floorplan-final`,
