@@ -128,3 +128,33 @@ and 37 clones. The hold repair ended at -19.1 ps on the scan
 link into ``u_cfg_sync/backlog[1][6]`` (RSZ-0064), and the project's hold
 mend then put an HB4 cell before each of the 24 flop inputs still below
 zero.
+
+ECO routing
+-----------
+
+``flow/eco_route.tcl`` destroyed every signal wire and routed from the
+guides: 1 h 53 min at 12 threads, peak 46.5 GB; 47,168 violations after the
+first iteration, then 5,063, 2,372, 24, 3, 3 and 0; 1,209,653 um, 1,735,396
+vias. The session's own extraction then timed (flow SDC)::
+
+   ECO timing, after repair
+     slow setup WNS 8.5 ps, hold WNS -16.4 ps
+     fast setup WNS 284.0 ps, hold WNS -22.9 ps
+
+With the 75 ps margin, setup after the full reroute is met by 8.5 ps at the
+slow corner (r14: -37.7 ps after a 35 ps margin): the reroute moved the worst
+path by 67 ps. Hold misses by 22.9 ps at the fast corner; the hold repair's
+margin of 7 ps was not reached before the reroute (RSZ-0064 at -19.1 ps), so
+this was expected. The count of hold endpoints was not read.
+
+The rerouted database is kept with the hash of its inputs
+(``5_5_rerouted.odb.sha``), so the stage starts again at
+``flow/eco_vt.tcl``, which mends the hold misses and writes ``5_route.odb``.
+
+Not run
+-------
+
+The session ended while ``flow/eco_vt.tcl`` ran on this database. Not yet
+run on r15: the last ECO stage to its end, the final stage and GDS, ``make
+flow-timing`` on the final database, the whole sign-off run, ``make
+power``, the project's checks on the final database, and the views.

@@ -196,11 +196,12 @@ without macros.
    * - `r15 <r15-clean-rebuild.rst>`__
      - ``31265ae`` (flow ``2cb87be``)
      - clean rebuild from an empty build folder; detailed routing converged,
-       ECO repaired; R15_STAGE
+       ECO repaired and routed again in full
+       (0 violations); the last ECO stage not finished
      - 139,234
-     - -69.7 (routed, before the ECO; its own extraction)
-     - -46,958 (297 endpoints)
-     - -48.2 ps at the fast corner, before the ECO
+     - +8.5 (after the ECO's reroute, its own extraction; -69.7 before the ECO)
+     - 0 (-46,958 before the ECO)
+     - -22.9 ps at the fast corner, after the ECO's reroute
      - 0
      - 0 (router, main routing)
      - 

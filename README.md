@@ -30,7 +30,10 @@ Run r15 (`runs/r15-clean-rebuild.rst`) rebuilds the block from an empty build
 folder with the changes made after r14 (scan_out buffers, the lighter trunk,
 eight leaf groups a root gate, the last ECO stage and a 75 ps setup margin in
 the ECO's repair). It has converged in detailed routing (0 violations, 2 h)
-and passed the ECO's repair (+75.2 ps by estimate); R15_STATE. Its
+and passed the ECO's repair (+75.2 ps by estimate); after the ECO's full
+reroute (0 violations) its own extraction reads +8.5 ps of setup at the slow
+corner and -22.9 ps of hold at the fast one, which the last ECO stage is to
+mend; that stage had not finished when the session ended. Its
 clock tree misses the plan's skew budget at the tree stage (172.8 ps at the
 slow corner against 100 ps). The final stage, the whole sign-off run, the
 power run and the views have not run on it, so the figures below are still
