@@ -13,6 +13,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/parasitics.tcl
 source [file dirname [file normalize [info script]]]/eco_common.tcl
 load_design 5_5_rerouted.odb 5_5_rerouted.sdc
+# The router's report of an earlier session must not stand for this one's (flow/eco_drc.tcl reads it)
+file delete -force $::env(REPORTS_DIR)/5_6_eco_drc.rpt
 ppf_escape_names
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_5_rerouted.spef
@@ -177,5 +179,9 @@ if { [sta::worst_slack -min] < 0 } {
   global_route -end_incremental
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# flow/eco_drc.tcl reads the router's report of this session, if it routed, and writes 5_route.odb
+set stream [open $::env(RESULTS_DIR)/5_6_eco_vt.route w]
+puts $stream [expr { [file exists $::env(REPORTS_DIR)/5_6_eco_drc.rpt] ? "routed" : "not routed" }]
+close $stream
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_vt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_vt.sdc

@@ -122,16 +122,18 @@ $(DRT_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 # flow/eco_extract.tcl extracts the filled routed database in a session of its own, and flow/eco.tcl times it with
 # that SPEF at both corners, repairs slew, load, setup and hold in place and routes the changed nets globally.
 # flow/eco_route.tcl routes them in detail in a third session, and flow/eco_vt.tcl times that database with its
-# own extraction and swaps thresholds on the paths that still fail setup, which moves no wire, and writes
-# 5_route.odb. ECO_REPAIR = 0 only times
-# the routed database and passes it on. ECO_REPAIR is in the stage's stamp,
-# so that a change of it redoes the stage.
-# The full reroute takes about an hour, and the session that runs it can end before the last stage. The rerouted
-# database is therefore kept with a hash of everything that made it (the routed database and the scripts before
-# flow/eco_vt.tcl); when that hash is unchanged, the stage starts again at flow/eco_vt.tcl.
+# own extraction, swaps thresholds on the paths that still fail setup, which moves no wire, and mends hold with
+# delay cells routed locally. flow/eco_drc.tcl reads the router's report of that local route, routes again the
+# nets around any violation that it left, and writes 5_route.odb. ECO_REPAIR = 0 only times the routed database
+# and passes it on. ECO_REPAIR is in the stage's stamp, so that a change of it redoes the stage.
+# The full reroute takes one to two hours, and the session that runs it can end before the last stages. The
+# rerouted database is therefore kept with a hash of everything that made it (the routed database and the scripts
+# before flow/eco_vt.tcl), and so is flow/eco_vt.tcl's database (that hash and flow/eco_vt.tcl); when a hash is
+# unchanged, the stage starts again after the database that it stands for.
 ECO_REPAIR   ?= 1
-ECO_INPUTS   += flow/eco_extract.tcl flow/eco_vt.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
-ECO_MAIN_INPUTS = $(filter-out flow/eco_vt.tcl,$(ECO_INPUTS))
+ECO_INPUTS   += flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_drc.tcl $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
+ECO_MAIN_INPUTS = $(filter-out flow/eco_vt.tcl flow/eco_drc.tcl,$(ECO_INPUTS))
+ECO_VT_ODB   := $(FLOW_RESULTS)/5_6_eco_vt.odb
 REROUTED_ODB := $(FLOW_RESULTS)/5_5_rerouted.odb
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR)
 $(FLOW_STAMPS)/eco-repair-$(ECO_REPAIR):
@@ -143,7 +145,7 @@ $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
 		&& [ -f $(REROUTED_ODB).sha ] && [ "$$(cat $(REROUTED_ODB).sha)" = "$$main" ]; then \
 		echo "flow: 5_5_rerouted.odb was made from the same inputs; the stage starts again at flow/eco_vt.tcl"; \
 	else \
-		rm -f $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(REROUTED_ODB) $(REROUTED_ODB).sha; \
+		rm -f $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco_placed.odb $(REROUTED_ODB) $(REROUTED_ODB).sha $(ECO_VT_ODB) $(ECO_VT_ODB).sha; \
 		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract || exit 1; \
 		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 			PPF_ECO_REPAIR=$(ECO_REPAIR) PPF_ECO_SPEF=$(FLOW_RESULTS)/5_3_fillcell.spef || exit 1; \
@@ -154,7 +156,17 @@ $(ROUTED_ODB): $(DRT_ODB) $(FLOW_STAMPS)/eco.sha
 		echo "$$main" > $(REROUTED_ODB).sha; \
 	fi
 	if [ ! -f $(ROUTED_ODB) ]; then \
-		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_6_eco_vt; \
+		vt=$$( { cat $(REROUTED_ODB).sha; sha256sum flow/eco_vt.tcl; } | sha256sum | cut -c1-64); \
+		if [ -f $(ECO_VT_ODB) ] && [ -f $(FLOW_RESULTS)/5_6_eco_vt.sdc ] && [ -f $(FLOW_RESULTS)/5_6_eco_vt.route ] \
+			&& [ -f $(ECO_VT_ODB).sha ] && [ "$$(cat $(ECO_VT_ODB).sha)" = "$$vt" ]; then \
+			echo "flow: 5_6_eco_vt.odb was made from the same inputs; the stage starts again at flow/eco_drc.tcl"; \
+		else \
+			rm -f $(ECO_VT_ODB) $(ECO_VT_ODB).sha $(FLOW_RESULTS)/5_6_eco_vt.sdc $(FLOW_RESULTS)/5_6_eco_vt.route; \
+			$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_6_eco_vt || exit 1; \
+			test -f $(ECO_VT_ODB) || { echo "flow: the last ECO stage wrote no database"; exit 1; }; \
+			echo "$$vt" > $(ECO_VT_ODB).sha; \
+		fi; \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) RUN_LOG_NAME_STEM=5_7_eco_drc || exit 1; \
 	fi
 	test -f $(ROUTED_ODB) && test -f $(FLOW_RESULTS)/5_route.sdc
 

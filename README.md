@@ -151,13 +151,17 @@ It runs the reference model's tests, and then these side by side:
 
 It ends with a line `N passed, M failed`.
 
-CI's run of `.ci/run` on a clean checkout of `60d062b`, the last landing,
-passed in 1,203 s (20.1 minutes), at the requirements' aim of 20 minutes;
-the run before the function checks moved beside the flow (on `9cc7ecc`) took
-2,610 s. `make ci` on `2530551` in a fresh work tree with an empty build
-folder on this machine (`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs
-running) took 1,218 s: the flow through global placement 1,056 s, the
-function checks 1,218 s beside it (mutants 696 s), the early check 152 s.
+CI's run of `.ci/run` on a clean checkout of `76057b0`, the last landing,
+passed in 2,480 s (41.3 minutes), over the requirements' aim of 20 minutes;
+on `60d062b`, the landing before, the same run took 1,203 s (20.1 minutes),
+with no change to `make ci` or to what it builds between the two, so the
+difference is the machine that ran it; the run before the function checks
+moved beside the flow (on `9cc7ecc`) took 2,610 s. `make ci` on `2530551` in
+a fresh work tree with an empty build folder on this machine
+(`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs running) took 1,218 s: the
+flow through global placement 1,056 s, the function checks 1,218 s beside it
+(mutants 696 s), the early check 152 s. The aim of 20 minutes is therefore
+met only on the faster of the two machines, and stays open.
 
 Other targets:
 
