@@ -32,6 +32,62 @@ foreach corner {slow fast} {
 }
 ppf_report "rerouted, before threshold swaps"
 
+# Mend hold on flop inputs and on the SRAMs' input pins
+# ppf_mend_hold (flow/eco_common.tcl) mends flop D and SI pins below -0.5 ps only. In r15 it left three hold
+# misses at the fast corner that make flow-timing then read on the final database: two SRAM input pins
+# (u_lb_luma_3/u_macro/wd_in[88] -17.6 ps, u_lb_luma_4/u_macro/addr_in[2] -2.8 ps; the macros' library hold is
+# 50 ps) and a flop's D at -0.2 ps. Here every endpoint below MARGIN (ps) that is a flop's D or SI or an input pin
+# of a macro gets an HB4 cell, placed at its flop for a flop pin and at the net's driver for a macro pin, since the
+# macros' pins stand close together along one edge.
+proc ppf_mend_hold_pins { margin } {
+  set count 0
+  for { set round 0 } { $round < 12 } { incr round } {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [$path pin]
+      # A port's name has no hierarchy separator; the block's ports get no hold cell here
+      if { [string first / [get_full_name $pin]] < 0 } {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { [regexp {/(D|SI)$} [get_full_name $pin]] || [[$inst getMaster] isBlock] } {
+        lappend pins $pin
+      }
+    }
+    if { [llength $pins] == 0 } {
+      break
+    }
+    if { [llength $pins] >= 400 } {
+      utl::warn FLW 907 "400 or more hold endpoints below $margin ps; mending only the first 400 this round"
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set place [$iterm getInst]
+      if { [[$place getMaster] isBlock] } {
+        set place "NULL"
+        foreach other [[$iterm getNet] getITerms] {
+          if { [$other isOutputSignal] } {
+            set place [$other getInst]
+          }
+        }
+        if { $place == "NULL" } {
+          utl::error FLW 906 "The net of [get_full_name $pin] has no driving cell to place a hold cell at"
+        }
+      }
+      lassign [$place getLocation] x y
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_vt_hold_$count -net_name eco_vt_hold_net_$count
+      incr count
+    }
+  }
+  utl::info FLW 905 "Mended hold with $count HB4 cells (flop and macro inputs below $margin ps)"
+  if { [sta::worst_slack -min] < 0 } {
+    utl::warn FLW 904 "Hold still misses by [format %.1f [sta::worst_slack -min]] ps after the mend"
+  }
+}
+
 # Swap thresholds on the failing setup paths
 # The 5 ps margin covers the input capacitance of the SLVT cells, which differs slightly from LVT's. The SLVT
 # share is far below the specification's 28% (r13: 0.21% of cells).
@@ -70,7 +126,7 @@ utl::info FLW 969 "After threshold swaps: $slew_misses slew and $load_misses loa
 
 # Mend hold with delay cells, and route their nets
 set block [ord::get_db_block]
-if { [sta::worst_slack -min] < 0 } {
+if { [sta::worst_slack -min] < 1.0 } {
   set placed [dict create]
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isFiller] } {
@@ -79,7 +135,7 @@ if { [sta::worst_slack -min] < 0 } {
   }
   remove_fillers
   unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
-  ppf_mend_hold
+  ppf_mend_hold_pins 1.0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $placed $name] && [$inst getPlacementStatus] == "PLACED" } {
