@@ -191,9 +191,9 @@ Power and IR
 
 ``make power`` gives the power and the static drop of each of the three
 windows of the power bench on the routed database, at the typical corner with
-the database's SPEF. The figures below come from r14's final database with
-``make power`` at ``9af7809`` (``POWER_JOBS=6``, 2,944 s from the bench build
-to the drop analysis). The table is written to ``build/power/power_ir.txt``.
+the database's SPEF. The figures below come from r15's final database (flow
+of ``cbb2cd0``) with ``make power POWER_JOBS=4``. The table is written to
+``build/power/power_ir.txt``.
 
 .. list-table:: Power in mW (SRAM figures are estimates)
    :header-rows: 1
@@ -209,41 +209,38 @@ to the drop analysis). The table is written to ``build/power/power_ir.txt``.
      - ratio (limit)
    * - idle
      - 16,000
-     - 6.150
-     - 3.785
-     - 0.313
-     - 10.248
+     - 4.171
+     - 3.244
+     - 0.322
+     - 7.737
      - 4.495
-     - 14.743
-     - 16.76% (15%), not met
+     - 12.232
+     - 13.22% (15%)
    * - partial load
      - 17,577
-     - 13.963
-     - 10.000
-     - 0.295
-     - 24.258
+     - 11.852
+     - 9.495
+     - 0.304
+     - 21.651
      - 39.466
-     - 63.724
-     - 39.67% (45%)
+     - 61.117
+     - 37.00% (45%)
    * - full load
      - 50,000
-     - 37.804
-     - 23.077
-     - 0.263
-     - 61.144
+     - 35.644
+     - 22.595
+     - 0.270
+     - 58.509
      - 39.460
-     - 100.605
+     - 97.969
      - (reference)
 
-The ratios are standard-cell power against full load. The partial-load ratio
-passes; the idle ratio does not (r10's database: 4.98%). In the idle window
-the standard-cell power sits in the ungated top of the clock tree: 502 trunk
-pads 3.43 mW, 487 trunk leaf buffers 2.61 mW, 96 upper trunk buffers 1.50 mW
-and 144 stage buffers over ungated groups 1.01 mW. The clock structure clones
-each root gate (1,014 clones) and hangs the clones on the trunk, which
-therefore toggles 1,153 sinks every cycle, idle or not. A smaller pad cell
-(``9db14cd``) and fewer root-gate clones are the changes in hand; neither has
-run in a rebuild, so the block does not yet meet the idle limit.
+The ratios are standard-cell power against full load, and both pass. On r14's
+database the idle ratio was 16.76% (10.248 mW): the ungated top of the clock
+tree carried it (502 trunk pads 3.43 mW, 487 trunk leaf buffers 2.61 mW).
+r15 builds the trunk pads as BUFx2 or BUFx4 instead of copies of the leaf's
+BUFx8 (``9db14cd``) and gives each root gate eight leaf groups instead of
+five (``6cb2527``), with 817 root-gate clones against r14's 1,014.
 
 The SRAM has only a typical-only abstract, so every SRAM figure is an
 estimate. The abstract puts the macro's whole dynamic energy on its clock pin,
@@ -297,26 +294,26 @@ the abstract charges 2.69 mW.
      - 141.4 mW
      - 1.62%
      - 1.56%
-   * - flow's analyzer, idle
-     - 14.74 mW
-     - 0.39% (2.76 mV)
-     - 0.40% (2.83 mV)
-   * - flow's analyzer, partial load
-     - 63.72 mW
-     - 0.84% (5.87 mV)
-     - 0.84% (5.91 mV)
-   * - flow's analyzer, full load
-     - 100.61 mW
-     - 1.06% (7.42 mV)
-     - 1.42% (9.95 mV)
+   * - flow's analyzer, idle (r15)
+     - 12.23 mW
+     - 0.38% (2.66 mV)
+     - 0.36% (2.55 mV)
+   * - flow's analyzer, partial load (r15)
+     - 61.12 mW
+     - 0.85% (5.92 mV)
+     - 0.79% (5.55 mV)
+   * - flow's analyzer, full load (r15)
+     - 97.97 mW
+     - 1.03% (7.24 mV)
+     - 1.40% (9.81 mV)
 
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
 window's instance power, the SRAMs at their clocked figure, fed at the bumps'
 points on the M8 and M9 straps (``signoff/ppf.power.toml``). Sign-off's ir
 check runs its own workload power (141.4 mW, 3 mW more on every macro) on the
-same database; only it decides the limit of 2.4%, and it passes. The power
-run ended before the sign-off run wrote its report, so ``power_ir.txt`` shows
-no sign-off drop beside its own.
+same database; only it decides the limit of 2.4%. On r15 the power run ran
+beside the whole sign-off run and ended before it wrote its report, so
+``power_ir.txt`` shows no sign-off drop beside its own.
 
 To run it on another build folder, give that folder as ``POWER_FROM``. The
 database, netlist and SPEF are then read from its

@@ -671,7 +671,11 @@ slew 53.6 ps, the SRAMs 0.6 ps from the registers' mean, and the worst port
 register 111.4 ps from the mean (``runs/r15-clean-rebuild.rst``). The slew
 and SRAM budgets are met; skew, insertion and the port registers' measure
 are not. On r14's final database sign-off's clocks check passed with 136.5
-ps of skew by this measure.
+ps of skew by this measure. On r15's final database with its SPEF (``make
+clock-report CLOCK_STAGE=6_final``) the skew is 168.5 ps slow, 112.0 fast and
+132.8 typical, latest insertion 508.8 ps at the slow corner, worst register
+clock slew 56.3 ps, the SRAMs 9.8 ps from the registers' mean and the worst
+port register 89.8 ps from the mean; the skew budget stays unmet.
 
 Test
 ----
