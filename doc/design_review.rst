@@ -18,10 +18,19 @@ chains. Sign-off's slack check is open (setup -37.7 ps, hold -7.8 ps) and
 its electrical check fails one item, port_buffers on the scan_out ports
 (row 13); every slew and load item passes. ``make power`` on r14 misses the
 idle ratio (16.76% against 15%). Run r15 (``runs/r15-clean-rebuild.rst``),
-a rebuild from an empty build folder with the changes made after r14, has
-passed detailed routing (0 violations) and the ECO's repair; its tree reads
-172.8 ps of skew at the tree stage (the plan's budget is 100 ps), and its final
-stage, sign-off run and power run have not run.
+a rebuild from an empty build folder with the changes made after r14 (flow
+of ``cbb2cd0``), routed clean (0 violations after the main routing, the
+ECO's full reroute and the reroute around the last ECO stage's 16
+violations) and ran the whole sign-off run, which had not ended when this was
+written: 18 checks passed (among them drc, lvs, rtl, crossings, gatesim,
+bench, coverage and mutants), slack and electrical failed. Slack misses hold
+by 17.6 ps at the fast corner on 3 endpoints (two SRAM input pins; setup is
+met) and electrical has 2 slew pins over the limit at the slow corner; the
+project's checks pass on its final database (scan shift 16 of 16 chains,
+four-state 23 of 23, 0.44% SLVT, floorplan and scan, feed points), and
+``make power`` meets both ratios (idle 13.22%, partial 37.00%). Its clock
+tree misses the plan's skew budget (168.5 ps at the slow corner on the final
+database against 100 ps).
 
 .. list-table::
    :header-rows: 1

@@ -151,10 +151,268 @@ The rerouted database is kept with the hash of its inputs
 (``5_5_rerouted.odb.sha``), so the stage starts again at
 ``flow/eco_vt.tcl``, which mends the hold misses and writes ``5_route.odb``.
 
+Last ECO stage
+--------------
+
+``flow/eco_vt.tcl`` resumed from the kept rerouted database in a new session
+(1 h 42 min at 12 threads, peak 47.4 GB with 7 GB of swap in use)::
+
+   ECO timing, rerouted, before threshold swaps
+     slow setup WNS 8.5 ps, hold WNS -16.4 ps
+     fast setup WNS 278.4 ps, hold WNS -22.9 ps
+   [INFO FLW-0965] Swapped the threshold of 0 cells
+   [INFO FLW-0969] After threshold swaps: 2 slew and 0 load misses
+   [INFO FLW-0974] Mended hold with 3 HB4 cells
+   [INFO FLW-0972] 3 cells new or moved, 3 neighbours, 18 nets to route again
+   [ERROR DRT-1231] Pin u_cdef_filter/store\[1\]\[1452\]$_DFFE_PP_/SE does not have access point
+   [WARNING FLW-0996] Detailed routing stopped with DRT-1231; 5 nets of the cells it names lose their wires, attempt 2
+
+Setup was met, so no threshold was swapped. Three HB4 cells mended the hold
+misses. The local route stopped in its first iteration with DRT-1231 on a
+cell that the stage had not touched, as in r14's trial; the retry of
+``2cb87be`` destroyed the five nets of that cell and ran the router again,
+which passed. Its first iteration covers the whole die (33 minutes, 129
+violations); the count then fell to 37, 42, 19, 19 and 16, and stayed at 16
+from the sixth iteration to the router's end (64 iterations, 1 h 08 min)::
+
+   violation type: Metal Spacing   srcs: net:apb_clk net:VDD                           M2
+   violation type: Metal Spacing   srcs: net:VDD net:clknet_2_0_0_core_clk             M2
+   violation type: Metal Spacing   srcs: net:VSS net:clknet_1_1_1_core_clk             M1, M2
+   violation type: Short           srcs: net:net17218 net:net19183                     M3
+   violation type: Short           srcs: net:net17170 net:u_linebuf/_11141__clone_6    M2
+   violation type: Short           srcs: net:u_cdef_filter/_07263_ net:u_linebuf/lm_rdata\[798\]   M2 (and 3 end-of-line keep-outs)
+   violation type: Short           srcs: net:u_linebuf/_03828_ net:net19266            M3
+   violation type: Short           srcs: net:u_cdef_filter/net17636 net:net31302       M5
+   violation type: EOL, keep-out   srcs: net:net18611 net:net19266                     M3 (4)
+
+(excerpt of ``reports/5_6_eco_drc.rpt``, one line a violation or group.) None
+of the named nets is among the 23 that the stage routed again: the router's
+first iteration over the whole die reopened places that the full reroute had
+left clean. The stage wrote its database with the 16 violations all the same,
+and the final stage and GDS were built from it (a copy was kept outside the
+build folder; nothing below is read from it unless said).
+
+Cause and fix: the stage did not read the router's result. A new stage,
+``flow/eco_drc.tcl``, reads the router's report of the last ECO stage's
+route; with violations it destroys the wires of every signal net that a
+violation names and of every cell within 1 um of one (384 nets here), routes
+them again from the guides that the database keeps, and reads the report
+again, up to three times; a violation left after that stops the flow there.
+``flow/eco_vt.tcl`` now writes ``5_6_eco_vt.odb``, kept with a hash of its
+inputs like the rerouted database, and ``flow/eco_drc.tcl`` writes
+``5_route.odb``. The database above was renamed to ``5_6_eco_vt.odb`` by
+hand, with the hash that ``make`` computes; the only changes to
+``flow/eco_vt.tcl`` since it ran are the name of the file that it writes, a
+marker file saying whether it routed, and the removal of an older router
+report at its start.
+
+Routing again around the violations
+-----------------------------------
+
+``flow/eco_drc.tcl`` on that database (1 h 07 min of routing at 12
+threads, peak 47.0 GB)::
+
+   [INFO FLW-0948] The last ECO stage's route left 16 violations
+   [INFO FLW-0959] Attempt 1: the wires of 384 nets within 1.0 um of 16 violations are destroyed and routed again
+   [INFO DRT-0199]   Number of violations = 1276.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0991] Attempt 1 left 0 violations
+   [INFO DPL-0001] Placed 296901 filler instances.
+
+The first iteration again covers the whole die (33 minutes) and the second
+too (31 minutes); the last four took under four minutes together. The final
+stage and the GDS followed (``make final``, about 18 minutes).
+
+Final timing
+------------
+
+``make flow-timing STAGE=6_final`` with the final SPEF for both corners
+(functional mode, one corner a session)::
+
+   slow FIGURE setup_slack_ps 8.2       slow FIGURE hold_slack_ps 1.4
+   fast FIGURE setup_slack_ps 278.9     fast FIGURE hold_slack_ps -17.6
+   fast FIGURE hold_tns_ps -20.5        fast FIGURE hold_endpoints_missed 3
+   slow FIGURE slew_pins_over 2         fast FIGURE slew_pins_over 0
+
+Setup is met at the slow corner by 8.2 ps. Hold misses at the fast corner on
+three endpoints, two of them SRAM input pins (library hold 50 ps)::
+
+   u_linebuf/lm_wdata_odd[88] -> INVx2 -> u_linebuf/u_lb_luma_3/u_macro/wd_in[88]   -17.6 ps
+   u_linebuf/lm_addr[4][2] -> BUFx4f -> INVx1 -> u_linebuf/u_lb_luma_4/u_macro/addr_in[2]   -2.8 ps
+   u_linebuf/fr_data[19] -> u_linebuf/dr_chroma[19]/D                                 -0.2 ps
+
+On the worst, the macro's clock comes 43.1 ps after the flop's (late against
+early arrival; 20.2 ps of it come back as reconvergence pessimism) through its
+own leaf (``clkbuf_leaf_390_core_clk``, 47.7 ps from its driver's output with
+its input wire, against 33.2 ps for the flop's leaf), and the data path has
+one inverter.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ppf.toml --record`` on the final database, with both
+pending rows taken out before it. It started at 21:30 UTC beside ``make
+power`` and the project's checks; when this record was written, 1 h 47 min
+in, it had given these verdicts (routing, clocks, ir and the checks after
+them were still running)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 93 s
+   PASS  design       14 of 14 items passed, 102 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 242 s
+   PASS  placement    4 of 4 items passed, 309 s
+   PASS  crossings    6 of 6 items passed, 2092 s
+   PASS  grid         7 of 7 items passed, 2461 s
+   PASS  gatesim      24 of 24 items passed, 2732 s
+   PASS  mutants      2 of 2 items passed, 2966 s
+   PASS  drc          3 of 3 items passed, 3207 s
+   PASS  equiv        6 of 6 items passed, 3237 s
+   PASS  lvs          7 of 7 items passed, 3341 s
+   PASS  rtl          7 of 7 items passed, 3969 s
+   FAIL  electrical   11 of 13 items passed, 3974 s
+           fail slew/func/SS: 2 pins over; worst eco_hold_843134/A 0.4296 ns (at most 0.32), hold31472/Y 0.421 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst eco_hold_843134/A 0.4296 ns (at most 0.32), hold31472/Y 0.421 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3985 s
+   PASS  macros       7 of 7 items passed, 3990 s
+   FAIL  slack        34 of 36 items passed, 4001 s
+           fail hold/func/FF: -0.017586 ns (at least 0), u_linebuf/lm_wdata_odd[88]$_DFFE_PP_/QN to u_linebuf/u_lb_luma_3/u_macro/wd_in[88]; 3 of 97408 endpoints miss, by 0.02054 ns in all
+           fail hold/shift/FF: -0.017586 ns (at least 0), u_linebuf/lm_wdata_odd[88]$_DFFE_PP_/QN to u_linebuf/u_lb_luma_3/u_macro/wd_in[88]; 3 of 97410 endpoints miss, by 0.02054 ns in all
+   PASS  corners      11 of 11 items passed, 4001 s
+
+Sign-off's slack check and ``make flow-timing`` agree on hold to the tenth
+of a picosecond (-17.586 against -17.6 ps, total -20.54 against -20.5 ps, 3
+endpoints). The hold misses are those above. The two slew misses are the
+two that the last ECO stage counts after its swaps (FLW-0969) and leaves:
+``eco_hold_843134`` is a hold cell of the ECO's mend and ``hold31472`` one
+of the hold repair's, both on wires that the full reroute laid out after
+the repair had judged them by estimate. ``runs/signoff.csv`` is written only
+when the run ends, and is still r14's. The pending rows for slack and electrical are back, with
+these figures.
+
+Project checks
+--------------
+
+On the final database and netlist (``make -k clock-report
+CLOCK_STAGE=6_final CLOCK_SPEF=... check-floorplan-final scan-shift
+four-state vt-mix sources``), all passed:
+
+- ``check-floorplan-final``: outline 358.452 x 238.950 um, utilization
+  55.02% at the floorplan, keep-out clear and blocked on M1 to M7, 277 pins
+  on their edges, 16 chains (45,230 scan flops, chains 0 to 14 of 2,997 to
+  3,003 flops, chain 15 of 258 on ``apb_clk``), macros in seven columns;
+- ``scan-shift``: 16 of 16 chains shift, every bit checked;
+- ``four-state``: 23 of 23 control outputs known in every sampled cycle;
+- ``vt-mix``: 747 of 169,461 standard cells SLVT (0.44%);
+- ``sources``: 176 VDD and 170 VSS feed points on their own M8 and M9
+  straps.
+
+``make clock-report`` on the final database with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk
+     - slow
+     - fast
+     - typical
+   * - skew at the registers (ps)
+     - 168.5
+     - 112.0
+     - 132.8
+   * - latest insertion (ps)
+     - 508.8
+     - 326.8
+     - 392.6
+   * - worst register clock slew (ps)
+     - 56.3
+     - 36.3
+     - 42.3
+   * - worst port register from the mean (ps)
+     - 89.8
+     - 56.4
+     - 68.3
+   * - SRAMs' mean from the registers' mean (ps)
+     - 9.8
+     - 6.0
+     - 7.7
+
+The plan's skew budget of 100 ps is missed at every corner; the slew and SRAM
+budgets are met.
+
+Power and drop
+--------------
+
+``make power POWER_JOBS=4`` on the final database with its SPEF, at the
+typical corner (the bench's three windows; SRAM rows are estimates from the
+typical-only abstract)::
+
+   Power at the typical corner (TT, 0.70 V, 25 C) with the parasitics of build/flow/results/asap7/ppf/base/6_final.spef, in mW
+   window          cycles  internal  switching  leakage    cells     SRAM    total    ratio  limit
+   idle             16000     4.171      3.244    0.322    7.737   4.495*   12.231   13.22%    15%
+   partial load     17577    11.852      9.495    0.304   21.651  39.466*   61.117   37.00%    45%
+   full load        50000    35.644     22.595    0.270   58.509  39.460*   97.969        -      -
+   The ratios are standard-cell power against full load. * SRAM figures are estimates from the
+   typical-only abstract of fakeram_256x128.
+   SRAM estimates, in mW. The abstract puts the macro's whole dynamic energy (2.69 pJ a cycle)
+   on its clock pin, whatever ce_in is, so the SRAM column above charges an access in every clocked
+   cycle. Charged only for the accesses that the bench counted, with the same leakage, it reads lower.
+   window          accesses  in activity   clocked  by access  leakage
+   idle                   0            0    4.495*     1.805*   1.805*
+   partial load         697          697   39.466*     1.911*   1.805*
+   full load           5227         5227   39.460*     2.086*   1.805*
+   Static drop, flow's analyzer (scripts/ir_estimate.py) with each window's total power
+   window          power mW    VDD mV    VDD %    VSS mV    VSS %
+   idle               12.23      2.66    0.38%      2.55    0.36%
+   partial load       61.12      5.92    0.85%      5.55    0.79%
+   full load          97.97      7.24    1.03%      9.81    1.40%
+   no sign-off report at build/signoff/ppf/report.json, so no sign-off drop is shown.
+   Full load reads 1.40% on the worse rail, within the specification's 2.4%. Sign-off's ir check decides the limit.
+
+Both ratios pass: idle 13.22% against 15% (r14: 16.76%) and partial load
+37.00% against 45% (r14: 39.67%). The lighter trunk of ``9db14cd`` and
+``6cb2527`` took the idle window's standard-cell power from 10.248 to 7.737
+mW. The drop per window is the flow's analyzer with that window's power;
+sign-off's ir check, above, is the one that judges the limit.
+
+Changes after the run
+---------------------
+
+- ``7ca5d95``: the last ECO stage's hold mend also takes macro input pins
+  and mends every endpoint below +1 ps; trial on this run's rerouted
+  database up to the mend (4 threads, flow SDC, no routing): 6 HB4 cells,
+  worst hold +1.0 ps after them. Not yet run through routing.
+
+Views
+-----
+
+``make views`` on the final database, run with ``-o`` on the GDS, since
+``7ca5d95`` had changed an input of the ECO stage and ``make`` would
+otherwise have built the last ECO stage again first (a first ``make views``
+started it and was stopped; that removed ``5_6_eco_vt.odb`` and
+``5_route.odb`` from the build folder, so the next ``make`` starts again at
+``flow/eco_vt.tcl``; the final database and its GDS stayed). Each mode's SDC
+and each corner's model came from a session of its own (about 13 minutes in
+all), and ``views-check`` passed::
+
+   PASS: LEF abstract: all 277 ports match the netlist, with their directions
+   PASS: LEF abstract: VDD pin on M9
+   PASS: LEF abstract: VSS pin on M9
+   PASS: slow model: all 277 ports match the netlist, with their directions
+   PASS: slow model: 371 port slacks within 10.0 ps of the block's (worst 0.0 ps)
+   PASS: fast model: all 277 ports match the netlist, with their directions
+   PASS: fast model: 371 port slacks within 10.0 ps of the block's (worst 0.0 ps)
+   check_views: PASS (0 failed)
+
 Not run
 -------
 
-The session ended while ``flow/eco_vt.tcl`` ran on this database. Not yet
-run on r15: the last ECO stage to its end, the final stage and GDS, ``make
-flow-timing`` on the final database, the whole sign-off run, ``make
-power``, the project's checks on the final database, and the views.
+Not run on r15: a repair of the two slew misses; the last ECO stage of
+``7ca5d95`` through routing; ``make signoff`` as one command (its parts ran
+one by one on this build, as above).

@@ -194,14 +194,15 @@ without macros.
      - 0 (router); sign-off's drc passes
      - 30,438 (sign-off)
    * - `r15 <r15-clean-rebuild.rst>`__
-     - ``31265ae`` (flow ``2cb87be``)
-     - clean rebuild from an empty build folder; detailed routing converged,
-       ECO repaired and routed again in full
-       (0 violations); the last ECO stage not finished
+     - ``31265ae`` (flow ``cbb2cd0``)
+     - clean rebuild from an empty build folder to the GDS; detailed routing,
+       the ECO's full reroute and the reroute around the last ECO stage's
+       16 violations each converged to 0; whole sign-off run (not ended when recorded: 18 passed, slack and electrical failed)
      - 139,234
-     - +8.5 (after the ECO's reroute, its own extraction; -69.7 before the ECO)
-     - 0 (-46,958 before the ECO)
-     - -22.9 ps at the fast corner, after the ECO's reroute
+     - +8.2 (final database; sign-off's slack check: setup met)
      - 0
-     - 0 (router, main routing)
+     - -17.6 ps at the fast corner (3 endpoints, both modes; flow and
+       sign-off agree)
+     - 0
+     - 0 (router); sign-off's drc passes
      - 

@@ -8,72 +8,54 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Routed layout](runs/r14-route.png)
+![Routed layout](runs/r15-route.png)
 
-The picture is the flow's own view of the final database of run r14 (RTL of
-`31265ae`, flow of `5221965`), scaled down: the SRAM columns stand in the
-middle, each channel between them carrying the macros' pins, and the keep-out
-is the empty square at the north-east corner.
+The picture is the flow's own view of the final database of run r15 (RTL of
+`31265ae`, flow of `cbb2cd0`; the flow's final report draws it, and it is
+scaled to 800 pixels with ImageMagick's `convert`): the SRAM columns stand in
+the middle, each channel between them carrying the macros' pins, and the
+keep-out is the empty square at the north-east corner.
 
-**Status: not signed off.** The last complete run is r14: it rebuilt the
-block from the synthesized netlist with every change since r13 and took it to
-a GDS: detailed routing converged to 0 violations (62 minutes), the ECO stage
-repaired slew, load, setup and hold on the routed database, split the loads
-of the nets that repair left over the slew limit, and routed it again in full
-to 0 violations (`runs/r14-eco-mend-and-signoff.rst`). A whole `signoff run
---record` on that database (1 h 14 min) ended SIGNOFF FAIL: 26 checks passed,
-electrical failed one item (port_buffers) and slack is open.
-`runs/signoff.csv` holds its figures. What is open is listed with its figure
-and cause in `signoff/pending`.
+**Status: not signed off.** The last complete build is r15
+(`runs/r15-clean-rebuild.rst`): it rebuilt the block from an empty build
+folder with every change made after r14 and took it to a GDS. Detailed
+routing converged to 0 violations, the ECO stage repaired the routed
+database and routed it again in full to 0 violations, the last ECO stage
+mended hold with three delay cells, and a new stage (`flow/eco_drc.tcl`,
+`cbb2cd0`) routed again around the 16 violations that the last stage's local
+route had left, to 0. On the final database `make flow-timing` reads setup
+met by 8.2 ps at the slow corner and hold missed by 17.6 ps at the fast
+corner on three endpoints (two SRAM input pins and one flop), which the last
+stage's hold mend did not take; `7ca5d95` extends it to macro inputs (trial:
++1.0 ps before routing), not yet run through routing. The whole sign-off
+run on r15's final database had given these verdicts when this status was
+written: 18 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, clocks, ir and the checks after them had not ended when this was written (1 h 47 min in). `runs/signoff.csv` is still r14's.
 
-Run r15 (`runs/r15-clean-rebuild.rst`) rebuilds the block from an empty build
-folder with the changes made after r14 (scan_out buffers, the lighter trunk,
-eight leaf groups a root gate, the last ECO stage and a 75 ps setup margin in
-the ECO's repair). It has converged in detailed routing (0 violations, 2 h)
-and passed the ECO's repair (+75.2 ps by estimate); after the ECO's full
-reroute (0 violations) its own extraction reads +8.5 ps of setup at the slow
-corner and -22.9 ps of hold at the fast one, which the last ECO stage is to
-mend; that stage had not finished when the session ended. Its
-clock tree misses the plan's skew budget at the tree stage (172.8 ps at the
-slow corner against 100 ps). The final stage, the whole sign-off run, the
-power run and the views have not run on it, so the figures below are still
-r14's.
-
-- Slack: setup -37.7 ps at the slow corner on 32 endpoints (enables of
-  cloned bank gates), hold -7.8 ps at the fast corner on 2 endpoints (one
-  scan link), the same in both modes; `make flow-timing` gives the same
-  figures. The ECO's repair ended at +35.4 ps on estimated wires, and the full
-  reroute after it moved the worst path by 73 ps. A last ECO stage
-  (`fdd5bda`) now swaps thresholds on the routed database, which moves no
-  wire (trial on r14's database: +6.5 ps with 6 cells), and mends hold
-  locally; its local route stopped twice with DRT-1231 on cells that it had
-  not touched in the trial. `2cb87be` lets it retry four times and then
-  route again from the guides, and raises the ECO's setup margin to 75 ps
-  after r14's 73 ps slip; r15 is the first rebuild with both, and its last
-  ECO stage has not yet run.
-- Electrical: every slew and load item passes (r13: 58 slew and 2 load
-  misses); port_buffers fails on the 16 scan_out ports, which the scan
-  stitching's gates drive with no buffer (also so on r13, hidden under that
-  run's pending row). `9a91a1e` buffers them; r15 carries them, and
-  sign-off has not yet read it.
-- Idle power: `make power` on r14 gives 16.76% of full load against 15%
-  (r10: 4.98%). The ungated trunk of the clock structure carries it (502
-  trunk pads, 487 leaf buffers). `9db14cd` pads with BUFx2 instead of copies
-  of the leaf's BUFx8, and `6cb2527` gives each root gate eight leaf groups
-  instead of five; a tree-stage trial from r14's placed database with both
-  took the trunk's pads and buffers from 7.57 to 5.20 mW (typical corner,
-  placement parasitics), which would put idle near 13%. r15 is built with
-  both (817 root-gate clones, 926 trunk sinks against r14's 1,153); its
-  power has not yet been measured.
-- Clock tree on the final database (`make clock-report`): 136.5 ps of skew at
-  the slow corner and 102.8 ps at the fast one, against the plan's 100 ps
-  (r10: 706.6 ps); no register clock pin over 60 ps; sign-off's clocks check
-  passes. r15's tree reads 172.8 ps at the slow corner at the tree stage.
-- Passing on r14: routing, drc, lvs, rtl, ir (1.62% on VDD, 1.56% on VSS at
-  full load), clocks, crossings, equiv, gatesim, bench, coverage, mutants and
-  the rest of sign-off's checks; the project's `check-floorplan-final`,
-  `vt-mix` (0.29% SLVT), `sources`, `scan-shift` (16 of 16 chains),
-  `four-state` (23 of 23) and `views-check`.
+- Slack: setup +8.2 ps at the slow corner (r14: -37.7 ps); hold -17.6 ps at
+  the fast corner on 3 endpoints: `u_lb_luma_3/u_macro/wd_in[88]` (-17.6),
+  `u_lb_luma_4/u_macro/addr_in[2]` (-2.8) and `dr_chroma[19]/D` (-0.2), the
+  same before and after the last reroute.
+- Electrical: 2 pins over the 0.32 ns slew limit at the slow corner
+  (`eco_hold_843134/A` 0.430 ns, `hold31472/Y` 0.421 ns, both on hold cells
+  whose wires the ECO's full reroute laid out after repair); the last ECO
+  stage counts them (FLW-0969) and does not yet repair them. Every load item
+  and port_buffers pass (r14's port_buffers miss is fixed).
+- Release 1.0 is not made: it waits for a SIGNOFF PASS.
+- Power (`make power`, typical corner, final SPEF): idle 13.22% of full
+  load (limit 15%; r14: 16.76%) and partial load 37.00% (45%), both met; the
+  lighter trunk (`9db14cd`, `6cb2527`) took idle standard-cell power from
+  10.248 to 7.737 mW.
+- Clock tree on the final database (`make clock-report`): 168.5 ps of skew at
+  the slow corner, 112.0 ps at the fast and 132.8 ps at the typical, against
+  the plan's 100 ps (r14: 136.5, 102.8 and 114.6 ps; r10: 706.6 ps); worst
+  register clock slew 56.3 ps at the slow corner; the SRAMs 9.8 ps from the
+  registers; port registers up to 89.8 ps from the mean (project's measure).
+- Passing on r15's final database: the project's `check-floorplan-final`,
+  `scan-shift` (16 of 16 chains), `four-state` (23 of 23 control outputs),
+  `vt-mix` (747 of 169,461 cells SLVT, 0.44%), `sources`, and
+  `views-check` on the hand-off views written from it (every port of the LEF
+  and of the SS and FF models matches the netlist; 371 port slacks within 10
+  ps of the block's).
 
 ## RTL freeze
 
@@ -105,24 +87,24 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
-| setup, slow corner, functional mode | no negative slack | -37.7 ps on r14's final database, 32 endpoints (`u_cdef_filter/s1_valid` and others to ENA pins of cloned bank gates); `make flow-timing` and sign-off's slack check agree to 0.1 ps. Earlier: r13 -31.2 ps (5 endpoints), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r14, `signoff run` (slack) and `make flow-timing`, flow `5221965` |
-| hold, both corners and modes | no negative slack | r14's final database: -7.8 ps at the fast corner on 2 endpoints and -4.1 ps at the typical one on 1 (the scan link `u_linebuf/cm_wdata[109]` to `dr_chroma[119]`), in both modes; the shift mode's `core_rst_n` path is met (r13: -20.2 ps). Earlier: r13 -6.5 ps fast (279 endpoints), r10 -209.1 ps | r14, `signoff run` (slack), flow `5221965` |
-| sign-off checks, whole run | pass | r14: SIGNOFF FAIL with 26 checks passed; electrical fails port_buffers (16 scan_out ports without a buffer; every slew and load item passes), slack open. r13: 19 passed, slack and electrical open; r10: eight checks open | r14, `signoff run --record` on the tree of `5221965` plus `signoff/pending` of that run (1 h 14 min) |
-| detailed routing (router's own count) | no violation | 0 after the main routing (62 minutes, 12 threads, peak 47.0 GB) and 0 after the ECO's full reroute (53 minutes); r10: 61,274 after one iteration; sign-off's routing check passes | r14, flow `5221965` |
-| setup and hold, signed off | no negative slack | not met: setup -37.7 ps at SS, hold -7.8 ps at FF (see the two rows above) | r14, `signoff run` (slack) |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | 136.5 ps slow, 102.8 ps fast, 114.6 ps typical on the final database with its SPEF; latest insertion 459.5 ps slow; no register clock pin over 60 ps (worst 59.0 ps slow); the SRAMs 11.5 ps from the registers; port registers up to 85.5 ps from the mean (project's measure). r10: 706.6 ps; sign-off's clocks check passes | r14, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,998 to 3,003 flops and one of 258; `check-floorplan-final` passes | r14 |
-| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r14 |
-| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r14 |
-| SLVT share | at most 28% of cells | 493 of 167,452 cells (0.29%) on the final netlist | `make vt-mix`, r14 |
-| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 167,452 on the final netlist (tree, repair and 21,274 HB hold cells) | r14, `31265ae` |
-| outline | 3:2 at 54% | 358.452 x 238.950 um, 55% placed | r14 |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | 1.62% on VDD and 1.56% on VSS at full load (141.4 mW), sign-off's ir check passes; the flow's analyzer with `make power`'s windows: 1.06% / 1.42% full, 0.84% / 0.84% partial, 0.39% / 0.40% idle. r10: 2.95% and 2.93% | r14, `signoff run` (ir), `make power` at `9af7809` |
-| idle standard-cell power | at most 15% of full load | **not met**: 16.76% (10.248 of 61.144 mW) on the routed database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r10's database: 4.98% | r14, `make power` at `9af7809` |
-| partial-load standard-cell power | at most 45% of full load | 39.67% (24.258 of 61.144 mW), same database; SRAMs 39.466 mW more (estimate, as above). r10: 27.71% | r14, `make power` at `9af7809` |
-| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r14's whole run, `31265ae` |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | r14's whole run |
-| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r14's whole run |
+| setup, slow corner, functional mode | no negative slack | +8.2 ps on r15's final database with its SPEF (`make flow-timing`, functional mode, one corner a session); sign-off: SLACK_SETUP. Earlier: r14 -37.7 ps (32 endpoints; flow and sign-off agreed to 0.1 ps), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
+| hold, both corners and modes | no negative slack | **not met**: -17.6 ps at the fast corner on 3 endpoints of r15's final database (two SRAM input pins, `u_lb_luma_3/u_macro/wd_in[88]` and `u_lb_luma_4/u_macro/addr_in[2]`, and `dr_chroma[19]/D` at -0.2 ps); +1.4 ps at the slow corner; sign-off: SLACK_HOLD. Earlier: r14 -7.8 ps (2 endpoints), r13 -6.5 ps, r10 -209.1 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
+| sign-off checks, whole run | pass | r15 (not ended when written): 18 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, clocks, ir and the checks after them had not ended when this was written (1 h 47 min in); slack fails on hold only (setup met), electrical on 2 slew pins at SS. r14: SIGNOFF FAIL, 26 passed; r10: eight checks open | r15, `signoff run --record` on `cbb2cd0`'s flow, started with both pending rows taken out |
+| detailed routing (router's own count) | no violation | 0 after the main routing (2 h 00 min, 12 threads, peak 45.9 GB), 0 after the ECO's full reroute (1 h 53 min), 16 after the last ECO stage's local route and 0 after `flow/eco_drc.tcl` routed the 384 nets around them again (1 h 07 min); r10: 61,274 after one iteration; sign-off's drc and lvs pass on r15, its routing check had not ended when written | r15, flow `cbb2cd0` |
+| setup and hold, signed off | no negative slack | **not met**: sign-off's slack check on r15: setup met at every corner, hold -17.586 ps at FF on 3 endpoints in both modes (total -20.54 ps), the same as `make flow-timing` | r15, `signoff run` (slack) |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | **not met**: 168.5 ps slow, 112.0 ps fast, 132.8 ps typical on r15's final database with its SPEF; latest insertion 508.8 ps slow; no register clock pin over 60 ps (worst 56.3 ps slow); the SRAMs 9.8 ps from the registers; port registers up to 89.8 ps from the mean (project's measure). r14: 136.5 ps slow; r10: 706.6 ps; sign-off's clocks check on r15 had not ended when written | r15, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258 (45,230 scan flops); `check-floorplan-final` passes | r15 |
+| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r15 |
+| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r15 |
+| SLVT share | at most 28% of cells | 747 of 169,461 cells (0.44%) on the final netlist | `make vt-mix`, r15 |
+| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 169,461 on r15's final netlist (tree, repair and hold cells) | r15, `31265ae` |
+| outline | 3:2 at 54% | 358.452 x 238.950 um, 55.02% at the floorplan (`check-floorplan-final`) | r15 |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | sign-off's ir check on r15 had not ended when written; the flow's analyzer with `make power`'s windows on r15: 1.03% / 1.40% full, 0.85% / 0.79% partial, 0.38% / 0.36% idle. r14: sign-off 1.62% and 1.56%; r10: 2.95% and 2.93% | r15, `signoff run` (ir), `make power` |
+| idle standard-cell power | at most 15% of full load | 13.22% (7.737 of 58.509 mW) on r15's final database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r14: 16.76%, not met | r15, `make power` |
+| partial-load standard-cell power | at most 45% of full load | 37.00% (21.651 of 58.509 mW), same database; SRAMs 39.466 mW more (estimate, as above). r14: 39.67% | r15, `make power` |
+| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r15's whole run, `31265ae` |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | r15's whole run |
+| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r15's whole run |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r10's placed database, `315639e` |
 
 ## Using it
