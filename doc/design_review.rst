@@ -22,8 +22,9 @@ a rebuild from an empty build folder with the changes made after r14 (flow
 of ``cbb2cd0``), routed clean (0 violations after the main routing, the
 ECO's full reroute and the reroute around the last ECO stage's 16
 violations) and ran the whole sign-off run, which had not ended when this was
-written: 18 checks passed (among them drc, lvs, rtl, crossings, gatesim,
-bench, coverage and mutants), slack and electrical failed. Slack misses hold
+written: 22 checks passed (among them drc, lvs, rtl, clocks, crossings,
+gatesim, bench, coverage and mutants), slack and electrical failed; routing,
+ir and power had not ended. Slack misses hold
 by 17.6 ps at the fast corner on 3 endpoints (two SRAM input pins; setup is
 met) and electrical has 2 slew pins over the limit at the slow corner; the
 project's checks pass on its final database (scan shift 16 of 16 chains,

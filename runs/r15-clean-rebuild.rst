@@ -256,9 +256,9 @@ Whole sign-off run
 
 ``signoff run signoff/ppf.toml --record`` on the final database, with both
 pending rows taken out before it. It started at 21:30 UTC beside ``make
-power`` and the project's checks; when this record was written, 1 h 47 min
-in, it had given these verdicts (routing, clocks, ir and the checks after
-them were still running)::
+power`` and the project's checks; when this record was written, 2 h 08 min
+in, it had given these verdicts (routing, ir and power were still
+running)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 93 s
@@ -285,6 +285,14 @@ them were still running)::
            fail hold/func/FF: -0.017586 ns (at least 0), u_linebuf/lm_wdata_odd[88]$_DFFE_PP_/QN to u_linebuf/u_lb_luma_3/u_macro/wd_in[88]; 3 of 97408 endpoints miss, by 0.02054 ns in all
            fail hold/shift/FF: -0.017586 ns (at least 0), u_linebuf/lm_wdata_odd[88]$_DFFE_PP_/QN to u_linebuf/u_lb_luma_3/u_macro/wd_in[88]; 3 of 97410 endpoints miss, by 0.02054 ns in all
    PASS  corners      11 of 11 items passed, 4001 s
+   PASS  exceptions   3 of 3 items passed, 6861 s
+   PASS  constrained  19 of 19 items passed, 6863 s
+   PASS  clocks       16 of 16 items passed, 6864 s
+   PASS  sdc          21 of 21 items passed, 6864 s
+
+Sign-off's clocks check passes on this database although the project's
+measure misses the plan's skew budget (below), which is the plan's own
+aim of 100 ps.
 
 Sign-off's slack check and ``make flow-timing`` agree on hold to the tenth
 of a picosecond (-17.586 against -17.6 ps, total -20.54 against -20.5 ps, 3

@@ -197,7 +197,7 @@ without macros.
      - ``31265ae`` (flow ``cbb2cd0``)
      - clean rebuild from an empty build folder to the GDS; detailed routing,
        the ECO's full reroute and the reroute around the last ECO stage's
-       16 violations each converged to 0; whole sign-off run (not ended when recorded: 18 passed, slack and electrical failed)
+       16 violations each converged to 0; whole sign-off run (not ended when recorded: 22 passed, slack and electrical failed)
      - 139,234
      - +8.2 (final database; sign-off's slack check: setup met)
      - 0

@@ -29,7 +29,7 @@ corner on three endpoints (two SRAM input pins and one flop), which the last
 stage's hold mend did not take; `7ca5d95` extends it to macro inputs (trial:
 +1.0 ps before routing), not yet run through routing. The whole sign-off
 run on r15's final database had given these verdicts when this status was
-written: 18 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, clocks, ir and the checks after them had not ended when this was written (1 h 47 min in). `runs/signoff.csv` is still r14's.
+written: 22 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, ir and power had not ended when this was written (2 h 08 min in). `runs/signoff.csv` is still r14's.
 
 - Slack: setup +8.2 ps at the slow corner (r14: -37.7 ps); hold -17.6 ps at
   the fast corner on 3 endpoints: `u_lb_luma_3/u_macro/wd_in[88]` (-17.6),
@@ -89,10 +89,10 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
 | setup, slow corner, functional mode | no negative slack | +8.2 ps on r15's final database with its SPEF (`make flow-timing`, functional mode, one corner a session); sign-off: SLACK_SETUP. Earlier: r14 -37.7 ps (32 endpoints; flow and sign-off agreed to 0.1 ps), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
 | hold, both corners and modes | no negative slack | **not met**: -17.6 ps at the fast corner on 3 endpoints of r15's final database (two SRAM input pins, `u_lb_luma_3/u_macro/wd_in[88]` and `u_lb_luma_4/u_macro/addr_in[2]`, and `dr_chroma[19]/D` at -0.2 ps); +1.4 ps at the slow corner; sign-off: SLACK_HOLD. Earlier: r14 -7.8 ps (2 endpoints), r13 -6.5 ps, r10 -209.1 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
-| sign-off checks, whole run | pass | r15 (not ended when written): 18 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, clocks, ir and the checks after them had not ended when this was written (1 h 47 min in); slack fails on hold only (setup met), electrical on 2 slew pins at SS. r14: SIGNOFF FAIL, 26 passed; r10: eight checks open | r15, `signoff run --record` on `cbb2cd0`'s flow, started with both pending rows taken out |
+| sign-off checks, whole run | pass | r15 (not ended when written): 22 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, ir and power had not ended when this was written (2 h 08 min in); slack fails on hold only (setup met), electrical on 2 slew pins at SS. r14: SIGNOFF FAIL, 26 passed; r10: eight checks open | r15, `signoff run --record` on `cbb2cd0`'s flow, started with both pending rows taken out |
 | detailed routing (router's own count) | no violation | 0 after the main routing (2 h 00 min, 12 threads, peak 45.9 GB), 0 after the ECO's full reroute (1 h 53 min), 16 after the last ECO stage's local route and 0 after `flow/eco_drc.tcl` routed the 384 nets around them again (1 h 07 min); r10: 61,274 after one iteration; sign-off's drc and lvs pass on r15, its routing check had not ended when written | r15, flow `cbb2cd0` |
 | setup and hold, signed off | no negative slack | **not met**: sign-off's slack check on r15: setup met at every corner, hold -17.586 ps at FF on 3 endpoints in both modes (total -20.54 ps), the same as `make flow-timing` | r15, `signoff run` (slack) |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | **not met**: 168.5 ps slow, 112.0 ps fast, 132.8 ps typical on r15's final database with its SPEF; latest insertion 508.8 ps slow; no register clock pin over 60 ps (worst 56.3 ps slow); the SRAMs 9.8 ps from the registers; port registers up to 89.8 ps from the mean (project's measure). r14: 136.5 ps slow; r10: 706.6 ps; sign-off's clocks check on r15 had not ended when written | r15, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | **not met**: 168.5 ps slow, 112.0 ps fast, 132.8 ps typical on r15's final database with its SPEF; latest insertion 508.8 ps slow; no register clock pin over 60 ps (worst 56.3 ps slow); the SRAMs 9.8 ps from the registers; port registers up to 89.8 ps from the mean (project's measure). r14: 136.5 ps slow; r10: 706.6 ps; sign-off's clocks check passes on r15 (16 of 16 items) | r15, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
 | scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258 (45,230 scan flops); `check-floorplan-final` passes | r15 |
 | scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r15 |
 | four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r15 |
