@@ -5,11 +5,11 @@ Speedwell-PPF integration notes
 You place it unrotated in the SoC floorplan, feed it from the SoC's bumps over
 its own M8 and M9 grid, and connect its streams, registers, clocks, resets and
 scan chains at its edges. The functions behind the ports are in the interface
-specification. The block is not signed off. The latest database is run r13's
-(RTL of ``31265ae``, flow of ``cd69381`` with the ECO routing of
-``573c7cd``); a figure here that is a result names its run, and those that
-name r10 (flow at ``315639e``, RTL of ``5286efc``) have not been measured again
-on r13.
+specification. The block is not signed off. The database handed over is run
+r15's final database (RTL of ``31265ae``, flow of ``cbb2cd0``), and every
+result below comes from it unless a row says otherwise. The RTL in this tree
+has since been repaired in the edge filter and in realignment, and a database
+of the repaired RTL is not yet routed.
 
 Outline
 -------
@@ -95,7 +95,7 @@ The 25 x 25 um square at the die's northeast corner (x = 333.452 to
 358.452 um, y = 213.950 to 238.950 um) is left for the SoC's process and
 thermal monitor. It is covered by a placement blockage and by routing
 blockages on M1 to M7, and the standard-cell rows are cut at its west edge.
-``make check-floorplan-final`` passes on r10's routed database: no cell or
+``make check-floorplan-final`` passes on the final database: no cell or
 macro and no M1 to M7 supply wire lies in the keep-out, and the blockages cover
 it. The block's M8 and M9 straps stop short of it, as described below. The
 square is yours for the monitor.
@@ -141,7 +141,7 @@ the block so that a VDD bump of the SoC's grid lies at its (25, 25) um.
 
 The strap pair of each bump row or column is centred on the bump's centre
 line, VSS on the south or west side: each strap's centre is 1.6 um from that
-line. The final database's LEF abstract (``make views``, run r13) has the VDD
+line. The final database's LEF abstract (``make views``) has the VDD
 M9 straps at x = 25.6 to 27.6 + 25 k um and the VSS M9 straps at x = 22.4 to
 24.4 + 25 k um (k = 0 to 13), each from y = 2.151 um to the top of the core;
 every other pair lies under a bump column. Its DEF has the M8 pairs at
@@ -156,10 +156,10 @@ Sign-off's drop check feeds each rail at five points across each of its bumps'
 16 um on its M8 and M9 straps (``scripts/bumps.py``, written into
 ``signoff/ppf.power.toml``). That is 10 points a bump, less 4 M8 points of the
 VDD bump beside the keep-out, which ``scripts/bumps.py`` leaves out: 176
-points for VDD and 170 for VSS. On r13's grid the M8 strap under that bump
-runs on across the keep-out, so the four points are left out with margin: the
-drop check sees fewer feed points than the grid has. ``make sources`` on r14 finds every point on its own
-rail's strap.
+points for VDD and 170 for VSS. The M8 strap under that bump runs on across
+the keep-out, so the four points are left out with margin, and the drop check
+sees fewer feed points than the grid has. ``make sources`` finds every point
+on its own rail's strap.
 
 Drop and power
 ~~~~~~~~~~~~~~
@@ -174,25 +174,26 @@ the block leaves.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r14
+   * - figure
      - value
-   * - static drop at full load, sign-off's drop check
-     - 1.62% on VDD (worst at ``u_cg_filter/u_icg_clone_22``, (171.6,
-       16.5) um) and 1.56% on VSS (limit 2.4%); r10: 2.95% and 2.93%
-   * - power used by the drop check (``power_mw``, ``runs/signoff.csv``)
-     - 141.4 mW, an estimate, since the SRAMs' power comes from the
-       configured 3 mW a macro and their typical-only Liberty view
+   * - static drop at full load, flow's analyzer (``make power``)
+     - 1.03% on VDD and 1.40% on VSS (limit 2.4%), an estimate, since the
+       SRAMs' power comes from their typical-only abstract
+   * - static drop, sign-off's drop check
+     - not read on the final database (its whole sign-off run was stopped
+       before the ir check ended); on run r14's database, with 141.4 mW, it
+       read 1.62% on VDD and 1.56% on VSS
 
-The block leaves 0.78 points of the 2.4% at full load on VDD and 0.84 on
-VSS, that is about 0.97 and 1.05 points of the 3% at 1.25 times full load.
+By the flow's analyzer the block leaves 1.37 points of the 2.4% at full load
+on VDD and 1.00 on VSS. Sign-off's drop check decides the limit.
 
 Power and IR
 ~~~~~~~~~~~~
 
 ``make power`` gives the power and the static drop of each of the three
 windows of the power bench on the routed database, at the typical corner with
-the database's SPEF. The figures below come from r15's final database (flow
-of ``cbb2cd0``) with ``make power POWER_JOBS=4``. The table is written to
+the database's SPEF. The figures below come from ``make power POWER_JOBS=4``
+on the final database. The table is written to
 ``build/power/power_ir.txt``.
 
 .. list-table:: Power in mW (SRAM figures are estimates)
@@ -235,12 +236,7 @@ of ``cbb2cd0``) with ``make power POWER_JOBS=4``. The table is written to
      - 97.969
      - (reference)
 
-The ratios are standard-cell power against full load, and both pass. On r14's
-database the idle ratio was 16.76% (10.248 mW): the ungated top of the clock
-tree carried it (502 trunk pads 3.43 mW, 487 trunk leaf buffers 2.61 mW).
-r15 builds the trunk pads as BUFx2 or BUFx4 instead of copies of the leaf's
-BUFx8 (``9db14cd``) and gives each root gate eight leaf groups instead of
-five (``6cb2527``), with 817 root-gate clones against r14's 1,014.
+The ratios are standard-cell power against full load, and both pass.
 
 The SRAM has only a typical-only abstract, so every SRAM figure is an
 estimate. The abstract puts the macro's whole dynamic energy on its clock pin,
@@ -290,19 +286,15 @@ the abstract charges 2.69 mW.
      - power
      - VDD
      - VSS
-   * - sign-off's ir check, r14's whole run
-     - 141.4 mW
-     - 1.62%
-     - 1.56%
-   * - flow's analyzer, idle (r15)
+   * - flow's analyzer, idle
      - 12.23 mW
      - 0.38% (2.66 mV)
      - 0.36% (2.55 mV)
-   * - flow's analyzer, partial load (r15)
+   * - flow's analyzer, partial load
      - 61.12 mW
      - 0.85% (5.92 mV)
      - 0.79% (5.55 mV)
-   * - flow's analyzer, full load (r15)
+   * - flow's analyzer, full load
      - 97.97 mW
      - 1.03% (7.24 mV)
      - 1.40% (9.81 mV)
@@ -310,10 +302,9 @@ the abstract charges 2.69 mW.
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
 window's instance power, the SRAMs at their clocked figure, fed at the bumps'
 points on the M8 and M9 straps (``signoff/ppf.power.toml``). Sign-off's ir
-check runs its own workload power (141.4 mW, 3 mW more on every macro) on the
-same database; only it decides the limit of 2.4%. On r15 the power run ran
-beside the whole sign-off run and ended before it wrote its report, so
-``power_ir.txt`` shows no sign-off drop beside its own.
+check runs its own workload power, with 3 mW on every macro, on the same
+database, and only it decides the limit of 2.4%. ``power_ir.txt`` shows
+sign-off's drop beside its own when sign-off's report is in the build folder.
 
 To run it on another build folder, give that folder as ``POWER_FROM``. The
 database, netlist and SPEF are then read from its
@@ -355,24 +346,32 @@ insertion delay, which the Liberty model will carry.
 .. list-table::
    :header-rows: 1
 
-   * - figure, r10, routed database with its SPEF
+   * - ``core_clk``, ``make clock-report`` with the final SPEF
      - slow corner
+     - typical corner
      - fast corner
-   * - ``core_clk`` insertion at the registers (``make clock-report``)
-     - 286.5 to 993.0 ps
-     - 214.2 to 714.4 ps
-   * - ``core_clk`` skew at the registers
-     - 706.6 ps
-     - 500.2 ps
-   * - ``core_clk`` mean arrival at the registers (sign-off's clocks check)
-     - 664.2 ps
-     -
-   * - ``apb_clk`` skew
-     - 94.0 ps
-     -
+   * - latest insertion at the registers
+     - 508.8 ps
+     - 392.6 ps
+     - 326.8 ps
+   * - skew at the registers
+     - 168.5 ps
+     - 132.8 ps
+     - 112.0 ps
+   * - worst register clock slew
+     - 56.3 ps
+     - 42.3 ps
+     - 36.3 ps
+   * - worst port register from the registers' mean arrival
+     - 89.8 ps
+     - 68.3 ps
+     - 56.4 ps
+   * - SRAMs' mean arrival from the registers' mean
+     - 9.8 ps
+     - 7.7 ps
+     - 6.0 ps
 
-The macros' clocks arrive on average 183.7 ps after the registers' at the slow
-corner.
+The ``apb_clk`` tree was not measured on the final database.
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low. You hold each
 low for at least four cycles of its own clock, with that clock running, and
@@ -444,10 +443,9 @@ below that. In the functional mode ``scan_en`` and ``test_mode`` are held at
 carry their functional budgets only to give each a clock, since ``scan_en``
 holds every scan path off.
 
-The clocks check of r10 finds the registers on ``core_clk`` port paths within
-69 ps of the mean at the slow corner, against 50 ps allowed (4 of 254 over,
-worst ``u_core_rst_sync``), and within 50 ps at the typical and fast corners.
-The ``apb_clk`` port registers pass at every corner.
+Sign-off's clocks check passes on the final database: it holds the
+registers on the port paths of both clocks within 50 ps of their mean clock
+arrival at every corner.
 
 Scan and test
 -------------
@@ -461,13 +459,13 @@ Every flip-flop is a scan flip-flop (``SDFHx*``), stitched into 16 chains by
 
    * - chains
      - clock
-     - length, r10 (``make check-floorplan-final``)
+     - length (``make check-floorplan-final``)
    * - 0 to 14
      - ``core_clk``
-     - 2,924 to 2,927 flip-flops
+     - 2,997 to 3,003 flip-flops
    * - 15
      - ``apb_clk``
-     - 256 flip-flops
+     - 258 flip-flops
 
 The core chains are cut from one serpentine walk over the placed flip-flops
 and differ by at most 10. Chain 0 ends with the enable flip-flops of the root
@@ -483,12 +481,11 @@ pin. Only the functional and the shift modes are constrained. Capture with
 ``test_mode`` high and ``scan_en`` low has no mode of its own in sign-off and
 is not timed.
 
-On r13's final netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
+On the final netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
 checked. That simulation has no delays, so it shows the chains' order,
-inversion and clocking, not their timing. Hold in the shift mode fails in r13
-by 20.2 ps at ``core_rst_n`` to ``u_core_rst_sync/meta`` at every corner,
-with 280 endpoints missing in all at the fast corner (r10: -209 ps, 6,679
-endpoints on scan links).
+inversion and clocking, not their timing. In the shift mode sign-off's slack
+check misses hold at the fast corner on the same three SRAM and register
+inputs as in the functional mode (worst -17.6 ps), and on no scan link.
 
 Hand-off views
 --------------
@@ -496,20 +493,21 @@ Hand-off views
 ``make views`` builds the hand-off views from the final database into
 ``build/views`` and then runs ``make views-check`` on them. The SDC of each
 mode and the timing model of each corner come from an OpenROAD session of
-their own. The table gives what was run on r13's final database (``make
-views``, ``make views-selftest`` and r13's whole sign-off run).
+their own. The table gives what was run on the final database (``make
+views``, ``make views-selftest`` and the whole sign-off run, which was stopped
+before its routing, ir and power checks ended).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - checked in r13
+     - checked
      - result
    * - GDS
      - sign-off's DRC deck on 173 of the die's 864 windows, and its LVS trace
        of metal and vias to the cells' pins (the kit has no LVS deck)
-     - DRC, LVS and the routing check pass (r10: 47,093 judged DRC markers
-       and 2,743 shorts).
+     - DRC and LVS pass. The routing check had not ended when the run was
+       stopped.
    * - final Verilog netlist
      - equivalence with the synthesized netlist (``scan_en`` and
        ``test_mode`` at 0), comparison with the RTL, the bench on the
@@ -517,16 +515,16 @@ views``, ``make views-selftest`` and r13's whole sign-off run).
        ``make vt-mix``
      - Equivalence, the RTL comparison, structure and the netlist bench
        (24 of 24) pass, scan shift 16 of 16, four-state 23 of 23 outputs
-       known, SLVT 0.21%.
+       known, SLVT 0.44%.
    * - SPEF
      - The flow's SPEF fed ``make clock-report`` and ``make flow-timing``.
        Sign-off extracts its own parasitics, checks them, and times and
        powers the block with them.
-     - Parasitics and corners pass. Slack is open (setup -31.2 ps at the
-       slow corner, hold -6.5 ps at the fast one and -20.2 ps in the shift
-       mode), and so is the electrical check (58 slew and 2 load misses at
-       the slow corner). ``make flow-timing`` on the flow's SPEF gives the
-       same functional figures.
+     - Parasitics and corners pass. Slack is open (setup met, +8.2 ps at
+       the slow corner, hold -17.6 ps at the fast corner on 3 endpoints in
+       both modes), and so is the electrical check (2 slew misses at the
+       slow corner). ``make flow-timing`` on the flow's SPEF gives the same
+       functional figures to 0.1 ps.
    * - SDC, functional and shift modes
      - sign-off's sdc, constrained and exceptions checks
      - Every item passes.
@@ -558,11 +556,10 @@ at the block's outputs from the block's own figures, or flat. The reset bounds
 so keep them in the top's SDC. Use the model with propagated clocks. With an
 ideal clock at the top, the model's clock tree delay is left out of every arc.
 
-On r13's final database the flow's timing (``make flow-timing`` with the
-flow's extraction) and sign-off's slack check give the same setup and hold
-figures to 0.1 ps, so the Liberty model, built from the flow's SPEF, times the
-block as sign-off does. (On r10 the ECO stage had timed pin loads only and
-read +34.0 ps where sign-off read -387 ps.)
+On the final database the flow's timing (``make flow-timing`` with the
+flow's extraction) and sign-off's slack check give the same hold figures to
+0.1 ps, so the Liberty model, built from the flow's SPEF, times the block as
+sign-off does.
 
 Both SDC files of the repository source ``sdc.tcl`` of the sign-off command to
 find their reference pins. The views' ``ppf_func.sdc`` and ``ppf_shift.sdc``
@@ -571,13 +568,13 @@ are written out with those pins resolved, so a top reads them without it.
 What is open
 ------------
 
-The sign-off checks open on r13's final database are listed in
-``signoff/pending`` with their figures and causes: slack (setup -31.2 ps at
-the slow corner on 5 endpoints, hold -6.5 ps at the fast corner on 279, and
-the shift mode's reset input -20.2 ps) and electrical (58 slew misses at the
-slow corner, the worst on the scan-enable pins of cloned bank gates, and 2 load
-misses). r13's routing converged to 0 violations, and its routing, lvs, drc (the deck on 173 of the die's 864
-windows, as sign-off draws them) and rtl checks pass. For you the
-most important are the hold misses in both modes. Sign-off's clocks check,
-which holds the port registers within 50 ps of the mean clock arrival, passes
-on r13, and so does its drop check (1.63% on VDD, 1.53% on VSS at full load).
+The sign-off checks open on the final database are listed in
+``signoff/pending`` with their figures and causes: slack (hold -17.6 ps at
+the fast corner on 3 endpoints in both modes, two of them SRAM input pins;
+setup is met) and electrical (2 slew misses at the slow corner, on a hold
+cell of the last ECO stage and one of the hold repair). Its routing converged
+to 0 violations, and its lvs, drc, rtl, clocks, equiv and gatesim checks
+pass. The whole sign-off run was stopped before its routing, ir and power
+checks ended, so those have no verdict on this database. For you the most
+important are the hold misses at the SRAM inputs, which a top cannot mend
+from outside the block.

@@ -154,6 +154,11 @@ reset.
      - south
      - scan chains; ``scan_out`` is low while ``scan_en`` is low
 
+Either clock may run slower than its rated frequency, as long as ``core_clk``
+is at least as fast as ``apb_clk``. The core side must see every APB reset
+pulse, and the committed set's flag must cross ahead of the fetch
+acknowledge, and both hold for any such pair of clocks.
+
 ``pix_out_valid``, once high, stays high with ``pix_out_data`` and
 ``pix_out_sof`` unchanged until the beat is taken, unless a core reset
 intervenes. ``pix_in_ready`` and ``side_in_ready`` can fall without a
@@ -332,7 +337,8 @@ Registers are 32 bits wide at word addresses. Every access has one wait state:
 takes effect at the end of the first access cycle, and a read returns the
 register's value in that cycle. ``apb_pslverr`` is valid only while
 ``apb_pready`` is high. ``apb_prdata`` holds the data of the last
-completed access: the value read, or 0 after a write or an error.
+completed access: the value read, or 0 after a write, an error or an APB
+reset.
 
 An access completes with ``apb_pslverr`` high and changes nothing, and a read
 returns 0, when it is any of these:
@@ -498,7 +504,9 @@ frame therefore never sees half of two sets. A set committed during a frame
 applies from the next frame that starts after the current one, its flush
 included, has left. A set whose commit reaches the core after the next
 frame's ``pix_in_sof`` beat has been taken applies from the frame after that
-one. How long ``PENDING`` stays set is not fixed, so software polls it.
+one. The frame whose ``pix_in_sof`` aborts the running frame keeps the
+running frame's set, and a set committed meanwhile applies from the frame
+after it. How long ``PENDING`` stays set is not fixed, so software polls it.
 
 ``PENDING`` also reads 1 while the core fetches the set after a core reset or
 an APB reset, although nothing was committed. A commit while ``PENDING`` reads
@@ -596,7 +604,8 @@ The core side also synchronizes ``apb_rst_n`` itself, so it treats the APB
 domain as in reset two or three ``core_clk`` edges after the pin falls, some
 20 ns before that domain's own synchronizer acts. It keeps doing so until the
 release of that domain's reset has crossed to it. Meanwhile it drops the
-events that it has not yet sent. The core finishes the frame that it holds
+events that it has not yet sent. An event that is crossing when ``apb_rst_n``
+falls is lost too, so the counters start from 0 after the reset. The core finishes the frame that it holds
 with the set that it has, then applies the reset values (``ENABLE`` = 0) and
 accepts no further frame until a new set is committed.
 

@@ -551,7 +551,7 @@ flow builds both stages from the placed netlist before the tree
      - by the tree builder, wires estimated on M5
    * - level 1
      - root gate or its clone (``ICGx5``), or a stage buffer (``BUFx5``)
-     - at most 5 level 2 cells within 50 um (half perimeter of their pins)
+     - at most 8 level 2 cells within 50 um (half perimeter of their pins)
      - on the pin nearest the middle of its group
    * - level 2
      - bank gate or its clone (``ICGx5``), or a stage buffer (``BUFx5``);
@@ -579,9 +579,10 @@ The trunk is built by ``clock_tree_synthesis -clk_nets {core_clk apb_clk}
 -no_insertion_delay``, so the builder neither builds trees behind the gates nor
 pads gated branches with delay buffers. Before the stages were built, it
 balanced them with chains of up to 14 ``BUFx12f`` (run r10). After the trunk
-is built, ``flow/cts_finish.tcl`` puts a copy of its driver in front of the
-sinks of each trunk leaf that arrives more than 15 ps before the 90th
-percentile of the leaves, in three rounds at most. To change a group bound or
+is built, ``flow/cts_finish.tcl`` puts a ``BUFx2_ASAP7_75t_L``, or a
+``BUFx4_ASAP7_75t_L`` over more than three sinks, in front of the sinks of each
+trunk leaf that arrives more than 15 ps before the 90th percentile of the
+leaves, in three rounds at most. To change a group bound or
 the tolerance, you set it in ``flow/cts.mk``, and only the tree stage runs
 again.
 
