@@ -124,9 +124,9 @@ set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
 utl::info FLW 969 "After threshold swaps: $slew_misses slew and $load_misses load misses"
 
-# Mend hold with delay cells, and route their nets
+# Mend hold with delay cells and slew with buffers, and route their nets
 set block [ord::get_db_block]
-if { [sta::worst_slack -min] < 1.0 } {
+if { [sta::worst_slack -min] < 1.0 || $slew_misses > 0 || $load_misses > 0 } {
   set placed [dict create]
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isFiller] } {
@@ -136,6 +136,14 @@ if { [sta::worst_slack -min] < 1.0 } {
   remove_fillers
   unset_dont_use [get_lib_cells [lmap cell $::env(PPF_HOLD_CELLS) { string cat */ $cell }]]
   ppf_mend_hold_pins 1.0
+
+  # Split the wires that are still over the slew or load limit
+  # In r15 this stage left two slew misses at the slow corner that sign-off then failed: eco_hold_843134/A at
+  # 0.430 ns and hold31472/Y at 0.421 ns (limit 0.32 ns), both on wires that the full reroute had laid out after
+  # the repair had judged them by estimate. The hold cells of the mend above drive whole wires to the SRAM pins,
+  # so the split comes after them. It runs with the routed parasitics, at the SDC's limit.
+  ppf_mend_slew 320.0
+  utl::info FLW 908 "After the slew mend: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses (the new nets have no parasitics yet)"
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $placed $name] && [$inst getPlacementStatus] == "PLACED" } {
