@@ -66,8 +66,8 @@
       "+test=resync",
       "+test=back_to_back",
       "+test=reset_pairing",
-      "+test=tall",
-      "+test=crowded"
+      "+test=crowded",
+      "+test=realign"
     ]
   },
   "spec": "doc/plan.rst",

@@ -523,7 +523,7 @@ module ppf_edge_filter #(
     logic signed [7:0] total_q [SLOTS];
     logic [8:0]        multiple_3;
     logic [7:0]        multiple_5;
-    logic [7:0]        multiple_7;
+    logic [8:0]        multiple_7;
 
     always_comb begin
       low_1 = s2_diff_a[3:0];
@@ -553,7 +553,7 @@ module ppf_edge_filter #(
 
       multiple_3 = 9'(((12'($signed(s2_diff_a)) <<< 1) + 12'($signed(s2_diff_a))) >> 3);
       multiple_5 = 8'(((12'($signed(s2_diff_a)) <<< 2) + 12'($signed(s2_diff_a))) >> 4);
-      multiple_7 = 8'(((12'($signed(s2_diff_a)) <<< 3) - 12'($signed(s2_diff_a))) >> 4);
+      multiple_7 = 9'(((13'($signed(s2_diff_a)) <<< 3) - 13'($signed(s2_diff_a))) >> 4);
     end
 
     logic [3:0] s3_carry_p [SLOTS];
@@ -561,7 +561,7 @@ module ppf_edge_filter #(
     logic [8:0] s3_multiple_1;
     logic [8:0] s3_multiple_3;
     logic [7:0] s3_multiple_5;
-    logic [7:0] s3_multiple_7;
+    logic [8:0] s3_multiple_7;
     logic [9:0] s3_base_p;
     logic [9:0] s3_base_q;
 
@@ -575,37 +575,38 @@ module ppf_edge_filter #(
         s3_multiple_3 <= multiple_3;
         s3_multiple_5 <= multiple_5;
         s3_multiple_7 <= multiple_7;
-        s3_base_p     <= base_p0 - 10'd136;
-        s3_base_q     <= base_q0 - 10'd136;
+        s3_base_p     <= base_p0 - 10'd264;
+        s3_base_q     <= base_q0 - 10'd264;
       end
     end
 
-    // Stage 4: add x0 and the high bits of m (x1 - x0) to c. While a wide
-    // filter applies, |p0 - q0| <= 278 by the base mask, so the high bits fit
-    // in 8 bits; they are taken plus 128, c plus 8 and the bases minus 136,
-    // which saves extending the signs.
-    logic [7:0] high_1;
-    logic [7:0] high_2;
-    logic [7:0] high_3;
-    logic [7:0] high_4;
-    logic [7:0] high_6;
-    logic [7:0] high [SLOTS];
+    // Stage 4: add x0 and the high bits of m (x1 - x0) to c. A wide filter
+    // sees only flat lines, where |p1 - q1| >= |p0 - q0| - 8, so the base mask
+    // (B at most 772) bounds |p0 - q0| by 310 for every length. The high bits
+    // then lie within -136 and 135 and take 9 bits. They are taken plus 256,
+    // c plus 8 and the bases minus 264, which saves extending the signs.
+    logic [8:0] high_1;
+    logic [8:0] high_2;
+    logic [8:0] high_3;
+    logic [8:0] high_4;
+    logic [8:0] high_6;
+    logic [8:0] high [SLOTS];
 
     always_comb begin
-      high_1  = {s3_multiple_1[8], s3_multiple_1[8:2]};
-      high_2  = s3_multiple_1[8:1];
-      high_4  = s3_multiple_1[7:0];
-      high_3  = s3_multiple_3[8:1];
-      high_6  = s3_multiple_3[7:0];
+      high_1  = {{2{s3_multiple_1[8]}}, s3_multiple_1[8:2]};
+      high_2  = {s3_multiple_1[8], s3_multiple_1[8:1]};
+      high_4  = s3_multiple_1;
+      high_3  = {s3_multiple_3[8], s3_multiple_3[8:1]};
+      high_6  = s3_multiple_3;
       high[0] = (s3_kind == KIND_14) ? s3_multiple_7 : high_6;
-      high[1] = (s3_kind == KIND_14) ? s3_multiple_5 : ((s3_kind == KIND_8) ? high_4 : high_2);
+      high[1] = (s3_kind == KIND_14) ? {s3_multiple_5[7], s3_multiple_5} : ((s3_kind == KIND_8) ? high_4 : high_2);
       high[2] = (s3_kind == KIND_14) ? high_4 : high_2;
       high[3] = high_3;
       high[4] = high_2;
       high[5] = high_1;
       for (int k = 0; k < SLOTS; k++) begin
-        wide_p[k] = s3_base_p + {2'd0, high[k][7], ~high[k][6:0]} + {6'd0, !s3_carry_p[k][3], s3_carry_p[k][2:0]};
-        wide_q[k] = s3_base_q + {2'd0, !high[k][7], high[k][6:0]} + {6'd0, !s3_carry_q[k][3], s3_carry_q[k][2:0]};
+        wide_p[k] = s3_base_p + {1'd0, high[k][8], ~high[k][7:0]} + {6'd0, !s3_carry_p[k][3], s3_carry_p[k][2:0]};
+        wide_q[k] = s3_base_q + {1'd0, !high[k][8], high[k][7:0]} + {6'd0, !s3_carry_q[k][3], s3_carry_q[k][2:0]};
       end
     end
 

@@ -116,7 +116,7 @@ module ppf_frame_ctrl (
   assign early_sof = (state == RUN) && head_valid && head_sof && !first;
   assign missing   = rec_missing && (state == RUN || state == TAIL);
   assign abort_now = early_sof || missing;
-  assign discard   = (state != RUN) && head_valid && !head_sof;
+  assign discard   = (state != RUN) && head_valid && (!head_sof || (state == ABORTED && first));
   assign drop_now  = (state == IDLE) && pair_drop;
   assign start_now = (state == IDLE) && pair_start;
   assign finish    = ((state == TAIL) && out_last)
@@ -160,6 +160,8 @@ module ppf_frame_ctrl (
         first      <= 1'b0;
         one_left   <= beats_left == 23'd2;
         beats_left <= beats_left - 23'd1;
+      end else if (discard) begin
+        first      <= 1'b0;
       end
 
       if (state != ABORTED)

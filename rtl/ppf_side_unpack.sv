@@ -156,6 +156,7 @@ module ppf_side_unpack (
   logic       first_record;
   logic       counted;
   logic       cooldown;
+  logic       flushing;
   logic       missing_sent;
   logic       pipe_busy;
 
@@ -200,7 +201,7 @@ module ppf_side_unpack (
 
   assign tag_diff     = head_tag - pair_tag;
   assign discard      = (state == B_IDLE) && head_valid && !head_sof;
-  assign decide       = (state == B_IDLE) && pair_req && !cooldown && !discard;
+  assign decide       = (state == B_IDLE) && pair_req && !cooldown && !discard && !(flushing && !head_valid);
   assign match        = decide && head_valid && (tag_diff == 4'd0);
   assign drop_pixels  = decide && ((head_valid && (tag_diff != 4'd0) && (tag_diff <= 4'd8))
                                 || (!head_valid && (occupancy == 5'd0)));
@@ -220,6 +221,7 @@ module ppf_side_unpack (
       first_record <= 1'b0;
       counted      <= 1'b1;
       cooldown     <= 1'b0;
+      flushing     <= 1'b0;
       missing_sent <= 1'b0;
       pair_start   <= 1'b0;
       pair_drop    <= 1'b0;
@@ -234,6 +236,14 @@ module ppf_side_unpack (
 
       if (drop_records || discard)
         counted <= 1'b1;
+
+      // Hold the pairing until the next side_in_sof after an abort or a
+      // dropped record frame. The rest of that record frame can still be on
+      // its way, and rule 3 must not drop the pixel frame in a gap.
+      if (abort || drop_records)
+        flushing <= 1'b1;
+      else if (state == B_IDLE && head_valid && head_sof)
+        flushing <= 1'b0;
 
       if (abort) begin
         state   <= B_IDLE;

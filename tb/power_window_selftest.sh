@@ -73,7 +73,7 @@ check idle "+test=idle"
 # Give each window a run or a fault that breaks its rules
 check full-on-stalls "+test=stalls +seed=3 +power_window=workload" \
   "the pixel source offers no beat" "the scaler is not ready" "the run ended"
-check full-on-tall "+test=tall +power_window=workload" \
+check full-on-sizes "+test=sizes +power_window=workload" \
   "the scaler is not ready" "under 0.80"
 check full-on-partial "+test=partial +power_window=workload" \
   "the pixel source offers no beat" "has the deringer bypassed" "the run ended"

@@ -43,6 +43,7 @@ module ppf_tb;
   localparam int SIDE_AHEAD = 0;
   localparam int SIDE_ALTERNATE = 1;
   localparam int SIDE_RANDOM = 2;
+  localparam int SIDE_AFTER_RESET = 3;
 
   // Watchdog
   localparam longint STALL_LIMIT = 200000;
@@ -126,6 +127,7 @@ module ppf_tb;
   real period_ns = 1.0;
   int pix_gap_mode = 0;
   bit side_gaps = 1'b0;
+  bit side_pause = 1'b0;
   int side_mode = SIDE_AHEAD;
   bit out_stalls = 1'b0;
   int reset_kind = RESET_NONE;
@@ -180,6 +182,7 @@ module ppf_tb;
   int side_frame = 0;
   int side_record = 0;
   int side_total_accepted = 0;
+  bit side_held_back;
   bit side_done = 1'b0;
   real first_input_ns = 0.0;
   real last_output_ns = 0.0;
@@ -287,10 +290,12 @@ module ppf_tb;
   endfunction
 
   // Realignment events that a run without resets must count
-  function automatic int resync_events(input int first_frame);
+  // A frame whose first beat lost its pix_in_sof adds one more for its beats, which are discarded as extra
+  // beats after the frame before. That frame must have completed.
+  function automatic int resync_events(input int first_frame, input int end_frame);
     int events;
     events = 0;
-    for (int f = first_frame; f < frame_count; f++) begin
+    for (int f = first_frame; f < end_frame; f++) begin
       if ((frame_flags[f] & (FLAG_ABORTED | FLAG_DROPPED)) != 0)
         events++;
       else begin
@@ -299,6 +304,8 @@ module ppf_tb;
         if (frame_records[f] > geometry_records(f))
           events++;
       end
+      if (!pix_mem[pix_start[f]][40])
+        events++;
     end
     return events;
   endfunction
@@ -365,6 +372,7 @@ module ppf_tb;
         fail("pix_out_data or pix_out_sof changed while waiting for pix_out_ready");
     end
     out_pending = core_rst_n && pix_out_valid && !pix_out_ready;
+    side_held_back <= core_rst_n && side_in_valid && !side_in_ready;
     out_pending_word = {pix_out_sof, pix_out_data};
 
     if (x_checks_on && pix_out_valid && pix_out_ready) begin
@@ -563,8 +571,10 @@ module ppf_tb;
       end
       "partial":
         pix_gap_mode = 1;
-      "sizes":
+      "sizes": begin
         side_mode = SIDE_ALTERNATE;
+        out_stalls = 1'b1;
+      end
       "stalls": begin
         pix_gap_mode = 2;
         side_gaps = 1'b1;
@@ -583,9 +593,12 @@ module ppf_tb;
         double_commit_test = 1'b1;
       "reset_pairing":
         reset_kind = RESET_CORE_PAIRING;
-      "tall":
-        out_stalls = 1'b1;
       "crowded": ;
+      "realign": begin
+        reset_kind = RESET_CORE_PAIRING;
+        side_mode = SIDE_AFTER_RESET;
+        side_pause = 1'b1;
+      end
       default:
         fail($sformatf("unknown run '%s'", test_name));
     endcase
@@ -640,9 +653,14 @@ module ppf_tb;
       default: ;
     endcase
 
+    // Pace the records of the frames after the reset by their strips
+    if (side_mode == SIDE_AFTER_RESET)
+      for (int f = 0; f < frame_count; f++)
+        frame_side_ahead[f] = f <= reset_frame;
+
     cycle_limit = 400000 + 40 * longint'(total_pix_beats) + longint'(idle_cycles);
-    $display("run %s: seed %0d, core period %0.3f ns, pixel gaps %0d, record gaps %0b, record timing %0d, output stalls %0b",
-             test_name, seed, period_ns, pix_gap_mode, side_gaps, side_mode, out_stalls);
+    $display("run %s: seed %0d, core period %0.3f ns, pixel gaps %0d, record gaps %0b, record timing %0d, record pause %0b, output stalls %0b",
+             test_name, seed, period_ns, pix_gap_mode, side_gaps, side_mode, side_pause, out_stalls);
     if (reset_kind != RESET_NONE)
       $display("%s reset in frame %0d at beat %0d", reset_kind == RESET_APB ? "APB" : "core", reset_frame,
                reset_beat);
@@ -683,22 +701,29 @@ module ppf_tb;
       pix_frame_beats = 0;
 
       // Wait for the frame's configuration, except where the run checks that the block waits for it, and
-      // offer pix_in_sof only once the block holds the frame's side_in_sof record
-      while (!config_ready(f) || side_total_accepted < side_start[f] + 1) begin
+      // offer pix_in_sof only once the block holds the frame's side_in_sof record or the record port holds
+      // back a record
+      while (!config_ready(f) || (side_total_accepted < side_start[f] + 1 && !side_held_back)) begin
         random = xorshift(random);
         pix_in_valid = 1'b0;
         pix_in_data = {random[7:0], random};
         pix_in_sof = random[9];
         @(negedge core_clk);
       end
+      if (side_total_accepted < side_start[f] + 1)
+        $display("[%0t] frame %0d: record port stalled in frame %0d, offering the first beat before its side_in_sof",
+                 $realtime, f, side_frame);
 
       for (int b = 0; b < frame_beats[f]; b++) begin
         // Hold the last beats until the next frame's first records are in
         if (reset_kind == RESET_CORE_PAIRING && f == reset_frame && b == hold_beat) begin
           longint hold_start;
+          int records_wanted;
           pix_in_valid = 1'b0;
+          check_counts_before(f);
+          records_wanted = frame_side_ahead[f + 1] ? 2 : 1;
           hold_start = core_cycle;
-          while (side_total_accepted < side_start[f + 1] + 2) begin
+          while (side_total_accepted < side_start[f + 1] + records_wanted) begin
             @(negedge core_clk);
             if (core_cycle - hold_start > 50000)
               fail($sformatf("block took no side_in_sof record of frame %0d during frame %0d", f + 1, f));
@@ -790,10 +815,22 @@ module ppf_tb;
     random = xorshift(32'h7F4A_7C15 ^ seed);
     @(negedge core_clk);
     for (int f = 0; f < frame_count; f++) begin
+      bit paused;
+      paused = 1'b0;
       for (int r = 0; r < frame_records[f]; r++) begin
         int gap;
         side_frame = f;
         side_record = r;
+
+        // Pause once the pixel source has taken a later frame's sof, so that the block must wait for the
+        // rest of this record frame
+        if (side_pause && !paused && pix_frame > f && pix_frame < frame_count && pix_sof_taken[pix_frame]) begin
+          paused = 1'b1;
+          side_in_valid = 1'b0;
+          $display("[%0t] frame %0d: record source pauses at record %0d", $realtime, f, r);
+          repeat (300)
+            @(negedge core_clk);
+        end
 
         // Wait for release, then leave a gap
         random = xorshift(random);
@@ -1200,6 +1237,33 @@ module ppf_tb;
       fail($sformatf("IRQ_STATUS is %h after clearing with no frame running", data));
   endtask
 
+  // Counters for the frames before a core reset, which the final checks can only bound
+  task automatic check_counts_before(input int end_frame);
+    logic [31:0] data;
+    int frames;
+    int events;
+    int polls;
+    frames = 0;
+    for (int f = 0; f < end_frame; f++)
+      if (!is_dropped(f))
+        frames++;
+    events = resync_events(0, end_frame);
+
+    // Read FRAME_COUNT until the previous frame's end has crossed over
+    polls = 0;
+    apb_read(ADDR_FRAME_COUNT, data);
+    while (int'(data) != frames && polls < 20) begin
+      apb_read(ADDR_FRAME_COUNT, data);
+      polls++;
+    end
+    if (int'(data) != frames)
+      fail($sformatf("FRAME_COUNT is %0d before frame %0d, expected %0d", data, end_frame, frames));
+    apb_read(ADDR_RESYNC_COUNT, data);
+    if (int'(data) != events)
+      fail($sformatf("RESYNC_COUNT is %0d before frame %0d, expected %0d", data, end_frame, events));
+    $display("[%0t] before frame %0d: FRAME_COUNT %0d, RESYNC_COUNT %0d", $realtime, end_frame, frames, events);
+  endtask
+
   // Counters and status once every frame has left
   task automatic final_checks();
     logic [31:0] data;
@@ -1247,15 +1311,15 @@ module ppf_tb;
     apb_read(ADDR_RESYNC_COUNT, data);
     case (reset_kind)
       RESET_APB: begin
-        low = resync_events(apb_config_frame);
-        high = resync_events(apb_config_frame - 1);
+        low = resync_events(apb_config_frame, frame_count);
+        high = resync_events(apb_config_frame - 1, frame_count);
       end
       RESET_CORE_MID, RESET_CORE_PAIRING: begin
         low = dropped;
         high = 65535;
       end
       default: begin
-        low = resync_events(0);
+        low = resync_events(0, frame_count);
         high = low;
       end
     endcase

@@ -222,6 +222,100 @@ def make_fields(rng, layout, styles):
     return fields
 
 
+# Directed scene: steps across edges up to the base mask's bound
+
+# Steps |p0 - q0| of the directed lines: every step from 293 to 310, the largest
+# that the base mask admits on flat sides at level 63, and some smaller ones
+STRONG_STEPS = list(range(293, 311)) + [0, 1, 37, 150, 250, 278, 279, 286, 292]
+STRONG_LINES = ([(step, "flat") for step in STRONG_STEPS] + [(step, "outer") for step in (296, 303, 310)]
+                + [(step, "narrow") for step in (311, 340, 386)] + [(step, "free") for step in (305, 310, 311)])
+STRONG_B = 772  # B at level 63 with SHARPNESS 0
+
+
+def strong_line(rng, step, kind):
+    """Samples p0..p7 and q0..q7 of one line across an edge, with |p0 - q0| = step.
+
+    A "flat" line keeps every sample within 4 of its side's p0 or q0 and picks
+    p1 and q1 so that the base mask passes at level 63 where it can. An "outer"
+    line is flat but moves one of p4..p6 and q4..q6 5 to 8 further, so that a
+    14-tap edge takes the 8-tap filter. A "narrow" line moves p1 and q1 towards
+    each other, so that a step above 310 passes the base mask and takes the
+    narrow filter. A "free" line takes every offset at random.
+    """
+    sign = 1 if rng.random() < 0.5 else -1
+    offset_p = rng.integers(-4, 5, 8)
+    offset_q = rng.integers(-4, 5, 8)
+    offset_p[0] = offset_q[0] = 0
+    if kind in ("flat", "outer"):
+        pairs = [(dp, dq) for dp in range(-4, 5) for dq in range(-4, 5)
+                 if 2 * step + (abs(step + sign * (dp - dq)) >> 1) <= STRONG_B]
+        if pairs:
+            offset_p[1], offset_q[1] = pairs[rng.integers(0, len(pairs))]
+    if kind == "outer":
+        side = offset_p if rng.random() < 0.5 else offset_q
+        side[rng.integers(4, 7)] = int(rng.choice((-1, 1)) * rng.integers(5, 9))
+    elif kind == "narrow":
+        pull = next(k for k in range(step // 2 + 1) if 2 * step + ((step - 2 * k) >> 1) <= STRONG_B)
+        pull = min(step // 2, pull + int(rng.integers(0, 9)))
+        offset_p[1:] += -sign * pull
+        offset_q[1:] += sign * pull
+        offset_p[1] = -sign * pull
+        offset_q[1] = sign * pull
+    low = int(rng.integers(8, 1016 - step))
+    p0, q0 = (low + step, low) if sign > 0 else (low, low + step)
+    return np.clip(p0 + offset_p, 0, 1023), np.clip(q0 + offset_q, 0, 1023)
+
+
+def make_strong_edge_scene(rng, width, height, edges):
+    """Planes and per-block record fields of a directed picture with strong steps across edges.
+
+    Every record has qp 63, intra 1, 16-sample transforms and no middle edges,
+    so that every edge has level 63 and the longest filter its place allows.
+    With edges "one", every luma row steps from 436 to 141 across x = 8, the
+    only edge. With "vertical" or "horizontal", an edge lies at every 16th
+    column or row, and every luma and chroma line across it comes from
+    strong_line, with the steps of STRONG_LINES in a random order.
+    """
+    shape = (height // 8, width // 8)
+    fields = {name: np.zeros(shape, dtype=np.int64)
+              for name in ("edge_left", "edge_vmid", "edge_top", "edge_hmid")}
+    fields.update(qp=np.full(shape, 63), intra=np.ones(shape, dtype=np.int64), tx_w=np.full(shape, 2),
+                  tx_h=np.full(shape, 2))
+    planes = (np.full((height, width), 512, dtype=np.int64),
+              np.full((height // 2, width // 2), 512, dtype=np.int64),
+              np.full((height // 2, width // 2), 512, dtype=np.int64))
+    if edges == "one":
+        fields["edge_left"][:, 1] = 3
+        planes[0][:, :8] = 436
+        planes[0][:, 8:] = 141
+        return planes, fields
+
+    vertical = edges == "vertical"
+    positions = list(range(16, (width if vertical else height) - 7, 16))
+    for x in positions:
+        if vertical:
+            fields["edge_left"][:, x // 8] = 3
+        else:
+            fields["edge_top"][x // 8, :] = 3
+    for plane, scale in zip(planes, (1, 2, 2)):
+        view = plane if vertical else plane.T
+        span = 8 // scale
+        order = [STRONG_LINES[i % len(STRONG_LINES)] for i in range(view.shape[0] * len(positions))]
+        order = [order[i] for i in rng.permutation(len(order))]
+        for index, (step, kind) in enumerate(order):
+            line, x = divmod(index, len(positions))
+            p, q = strong_line(rng, step, kind)
+            edge = positions[x] // scale
+            view[line, edge - span:edge] = p[:span][::-1]
+            view[line, edge:edge + span] = q[:span]
+    return planes, fields
+
+
+def strong_edge_frame(width, height, edges):
+    """A checked frame of the directed scene, with SHARPNESS 0, the deringer off and a set of its own."""
+    return dict(frame(width, height, 0, 0, 0, 0, True), scene="strong_edge", edges=edges)
+
+
 # Frames and runs
 
 def frame(width, height, cdef_en=1, sharpness=0, intra_delta=0, damping=0, new_config=False,
@@ -252,10 +346,14 @@ def runs():
     back_to_back = [frame(256, 64, 1, 1, 1, 1, True), frame(128, 80, 0, 3, 0, 2, True),
                     frame(192, 136, 1, 7, 12, 3, True), frame(64, 16, 0, 2, 0, 0, True),
                     frame(320, 72, 1, 5, 2, 0, True)]
-    tall = [frame(64, 4088, 1, 3, 5, 1, True)]
     pairing = [frame(128, 80, 1, 6, 5, 2, True), frame(128, 80, 1, 6, 5, 2, status=ABORTED),
                frame(128, 80, 1, 6, 5, 2, status=DROPPED), frame(128, 80, 1, 6, 5, 2),
                frame(128, 80, 1, 6, 5, 2)]
+
+    # A tall frame, then steps across edges up to the base mask's bound, luma and chroma, one way per frame
+    sizes += [frame(64, 4088, 1, 3, 5, 1, True)]
+    sizes += [strong_edge_frame(64, 16, "one"), strong_edge_frame(64, 64, "vertical"),
+              strong_edge_frame(64, 128, "horizontal")]
 
     # Sets that wait behind an offered sof, then a burst of aborted frames
     crowded = [frame(128, 128, 1, 3, 1, 1, True),
@@ -263,6 +361,14 @@ def runs():
                frame(256, 32, 1, 2, 6, 0, True, timing=EARLY_SOF)]
     crowded += [frame(256, 32, 1, 2, 6, 0, damage="stub", status=ABORTED) for _ in range(8)]
     crowded += [frame(256, 32, 1, 2, 6, 0)]
+
+    # A cut frame, a lost pix_in_sof and a lone side_in_sof record, then a core reset before strip-paced records
+    realign = [frame(64, 64, 1, 2, 4, 1, True), frame(64, 64, 1, 2, 4, 1, damage="cut", status=ABORTED),
+               frame(64, 64, 1, 2, 4, 1), frame(64, 64, 1, 2, 4, 1),
+               frame(64, 64, 1, 2, 4, 1, damage="lost_sof", status=DROPPED), frame(64, 64, 1, 2, 4, 1),
+               frame(64, 16, 1, 5, 2, 3, True, damage="sof_record", status=ABORTED), frame(64, 16, 1, 5, 2, 3),
+               frame(128, 32, 1, 1, 6, 2, True, status=ABORTED), frame(128, 32, 1, 1, 6, 2, status=DROPPED),
+               frame(128, 32, 1, 1, 6, 2), frame(128, 32, 1, 1, 6, 2)]
     return [
         ("workload", 101, 0, workload),
         ("idle", 102, 0, []),
@@ -274,14 +380,17 @@ def runs():
         ("resync", 108, 11, resync),
         ("back_to_back", 109, 13, back_to_back),
         ("reset_pairing", 110, 15, pairing),
-        ("tall", 111, 1, tall),
         ("crowded", 112, 2, crowded),
+        ("realign", 114, 2, realign),
     ]
 
 
 def build_frame(rng, spec, tag, stats):
     width, height = spec["width"], spec["height"]
-    planes, fields = make_scene(rng, width, height)
+    if spec.get("scene") == "strong_edge":
+        planes, fields = make_strong_edge_scene(rng, width, height, spec["edges"])
+    else:
+        planes, fields = make_scene(rng, width, height)
     junk = rng.integers(0, 512, (width // 8) * (height // 8))
     records = ppf.make_records(width, height, fields, tag, junk)
     beats = ppf.input_beats(width, height, planes)
@@ -303,6 +412,12 @@ def build_frame(rng, spec, tag, stats):
     elif damage == "stub":
         beats = beats[:8]
         records = records[:min(height, 64) // 8]
+    elif damage == "cut":
+        beats = beats[:1]
+    elif damage == "lost_sof":
+        beats = beats[1:]
+    elif damage == "sof_record":
+        records = records[:1]
 
     ctrl = 1 | (spec["cdef_en"] << 1)
     filter_word = spec["sharpness"] | (spec["intra_delta"] << 4) | (spec["damping"] << 8)
@@ -328,7 +443,7 @@ def generate(name, seed, first_tag, frames):
         tag = (first_tag + index) % 16
         words, beats, records, expected = build_frame(rng, spec, tag, stats)
         frame_lines += [f"{w:08x}" for w in words]
-        pix_lines += [f"{((i == 0) << 40) | b:011x}" for i, b in enumerate(beats)]
+        pix_lines += [f"{((i == 0 and spec['damage'] != 'lost_sof') << 40) | b:011x}" for i, b in enumerate(beats)]
         side_lines += [f"{((i == 0) << 64) | r:017x}" for i, r in enumerate(records)]
         out_lines += [f"{((i == 0) << 40) | b:011x}" for i, b in enumerate(expected)]
 

@@ -132,6 +132,29 @@ def test_14_without_flat2_uses_8_tap():
     assert out_p[3:] == p[3:]
 
 
+def test_wide_filter_14_strong_step():
+    # Level 63: 2 * 295 + (295 >> 1) = 737 is within B = 772
+    p = [436] * 7
+    q = [141] * 7
+    p0, p1, p2, p3, p4, p5, p6 = p
+    q0, q1, q2, q3, q4, q5, q6 = q
+    expected_p0 = round2(p6 + p5 + p4 + p3 + p2 + 2 * p1 + 2 * p0 + 2 * q0 + q1 + q2 + q3 + q4 + q5, 4)
+    expected_q0 = round2(p5 + p4 + p3 + p2 + p1 + 2 * p0 + 2 * q0 + 2 * q1 + q2 + q3 + q4 + q5 + q6, 4)
+    assert (expected_p0, expected_q0) == (307, 270)
+    out_p, out_q, taken = run_line(p, q, 63, 14)
+    assert taken == ["14-tap"]
+    assert out_p[0] == expected_p0 and out_q[0] == expected_q0
+
+
+def test_largest_step_on_flat_sides():
+    # Flat sides leave |p1 - q1| >= |p0 - q0| - 8, so B = 772 admits steps up to 310
+    q = [390, 394, 390, 390, 390, 390, 390]
+    _, _, taken = run_line([700, 696, 700, 700, 700, 700, 700], q, 63, 14)
+    assert taken == ["14-tap"]
+    _, _, taken = run_line([701, 697, 701, 701, 701, 701, 701], q, 63, 14)
+    assert taken == ["masked"]
+
+
 # Direction search
 
 @pytest.mark.parametrize("pattern, direction", [
