@@ -7,6 +7,11 @@ failing case that shows it, its severity, the fix that the specification now
 carries (or the reason for none), and the test or run that covers it. Bench
 runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``).
 
+The RTL of ``ae3ea0d`` repairs the edge filter's 14-tap path for steps from
+293 to 310 and realignment after a cut frame or a lost ``pix_in_sof`` (rows
+11 and 12), and its bench passes 12 of 12 runs; a database of it is not yet
+routed, so the layout evidence below is of the RTL of ``31265ae``.
+
 The evidence is run r13 (RTL of ``31265ae``, flow of ``cd69381`` with the
 ECO routing of ``573c7cd``) unless a row says otherwise. Run r14 (flow of
 ``5221965``, ``runs/r14-eco-mend-and-signoff.rst``) repeated the whole
@@ -146,18 +151,27 @@ database against 100 ps).
      - high
      - A 4-bit frame tag on both streams (``pix_in_tag`` and bits 63:60 of the
        ``side_in_sof`` record); a source offers ``pix_in_sof`` only after its
-       record frame has been accepted; an unmatched pixel frame is dropped, and
-       so is one with no queued record, rather than waited for.
-     - Bench run ``reset_pairing`` passes in r10.
+       record frame has been accepted, or while the record port holds one of
+       its records back; an unmatched pixel frame is dropped, and so is one
+       with no queued record, rather than waited for.
+     - Bench run ``reset_pairing`` passes in r10. Bench run ``realign``
+       (``ae3ea0d``) repeats the case with records sent strip by strip after
+       the reset, and passes.
    * - 12
      - A frame that loses one beat never finishes, so the next frame is never
        accepted; the scaler's view of the damaged frame was not specified.
      - high
      - On a count error the frame is aborted everywhere but the output queue
        and counts as finished; the scaler sees a short frame ended by the next
-       ``pix_out_sof``.
+       ``pix_out_sof``. A frame cut with most of its records unused, or one
+       that loses its ``pix_in_sof``, fills the record queue; the source may
+       then offer the next ``pix_in_sof``, and the pairing waits for the next
+       ``side_in_sof`` rather than dropping that frame.
      - Bench run ``resync`` (one beat short, one record missing) passes in
-       r10. Three mutants of r10's run survive here: the abort term of
+       r10. Bench run ``realign`` (a frame cut after its first beat, a lost
+       ``pix_in_sof``, a frame with only its ``side_in_sof`` record) passes
+       on ``ae3ea0d`` and fails on the RTL before it, which stopped both
+       streams in the first two cases and counted the third twice. Three mutants of r10's run survive here: the abort term of
        ``ppf_out``'s push stuck at 0 (10), ``port_done`` of ``ppf_frame_ctrl``
        stuck at 0 (96), and a row bit inverted in the unpacker's missing-record
        branch (9).

@@ -184,9 +184,15 @@ A source that sends all records of a strip before the strip's pixels
 therefore never deadlocks.
 
 A source must not offer ``pix_in_sof`` before the block has accepted the same
-frame's ``side_in_sof`` record, and must give both the same 4-bit frame tag,
-counting up by one from frame to frame. The record's tag is in bits 63:60 of
-the record that carries ``side_in_sof``.
+frame's ``side_in_sof`` record, unless the record port is holding back one of
+its records (``side_in_valid`` high and ``side_in_ready`` low). It must give
+both the same 4-bit frame tag, counting up by one from frame to frame. The
+record's tag is in bits 63:60 of the record that carries ``side_in_sof``.
+Every record of a frame is used before the frame's last strip enters the
+vertical-edge pass, so after a frame's last beat the record port stalls only
+once the next frame's ``side_in_sof`` has been accepted. The early offer
+therefore happens only after beats were lost, and it lets the block end the
+damaged frame.
 
 Frames never overlap inside the block. ``pix_in_ready`` is high between frames
 only while all of these hold:
@@ -290,9 +296,11 @@ discarded. When the block is ready for a new frame and has taken a ``pix_in_sof`
 
 A dropped pixel frame is accepted and discarded up to the next ``pix_in_sof``.
 A dropped record frame is discarded up to the next ``side_in_sof``, after which
-the pairing is decided again for the same pixel frame. After a core reset the
+the pairing is decided again for the same pixel frame. Until that
+``side_in_sof`` reaches the head of the record queue the pairing waits, and
+rule 3 does not apply even when the queue runs empty. After a core reset the
 block discards records up to the first ``side_in_sof`` and beats up to the
-first ``pix_in_sof``.
+first ``pix_in_sof``, and rule 3 applies as soon as no record is held.
 
 While a frame runs the block checks both counts:
 
@@ -300,29 +308,42 @@ While a frame runs the block checks both counts:
   the frame has lost records. The frame is *aborted* once the vertical-edge
   pass has taken the parameters built before the missing record, which can be
   up to a strip before its pixels reach the missing record. The
-  ``side_in_sof`` record is kept and starts the next pairing.
-- A ``pix_in_sof`` before the frame's last beat aborts the frame at once. That
-  ``pix_in_sof`` is kept and starts the next pairing.
+  ``side_in_sof`` record is kept and starts the next pairing. If the frame's
+  own ``pix_in_sof`` beat has not yet entered the vertical-edge pass, it is
+  discarded with the frame.
+- A ``pix_in_sof`` before the frame's last beat aborts the frame once the
+  frame's beat ahead of it in the two-beat input register, if any, has entered
+  the vertical-edge pass. That ``pix_in_sof`` is kept. The aborted frame's
+  remaining records, queued or still to come, are discarded up to the next
+  ``side_in_sof``, and the kept ``pix_in_sof`` is then paired under rules 1
+  and 2, as after a dropped record frame.
 - A record without ``side_in_sof`` after the frame's last record, and a beat
   without ``pix_in_sof`` after its last beat, are discarded up to the next
   ``side_in_sof`` or ``pix_in_sof``. The frame itself completes normally.
 
 A queued record frame that no pixel frame matches is only dropped when the
-next ``pix_in_sof`` is taken (rule 2). If such a frame is larger than the
-record queue, the queue fills and ``side_in_ready`` stays low until then, so a
-source that waits for ``side_in_ready`` before it offers ``pix_in_sof`` stops.
-This happens only after a source has broken the ordering rule above.
+next ``pix_in_sof`` is taken (rule 2), and the unused records of a cut frame
+are only discarded at its abort. Until then the queue can fill and hold
+``side_in_ready`` low. This happens after a frame is cut with more than about
+24 of its records unused, after a frame of more than 26 records loses its
+``pix_in_sof``, or after a source has broken the ordering rule. A source that
+keeps the rule then offers its next ``pix_in_sof``, which ends the wait, while
+a source that waits for ``side_in_ready`` before it offers ``pix_in_sof``
+stops.
 
-An aborted frame's data is discarded everywhere but in the four-beat output
-queue and the output register. The scaler therefore sees a short frame, ended
-by the next ``pix_out_sof``. How many of its beats reach the port is not
+From the abort on, the aborted frame's data is discarded everywhere but in the
+four-beat output queue and the output register. The scaler therefore sees a
+short frame, ended by the next ``pix_out_sof``. How many of its beats reach the port is not
 specified; all of them are in the correct order and are correct for the
 records that the block used. The aborted frame finishes once those beats have
 left.
 
 Every event in this section that drops or aborts anything adds one to
 ``RESYNC_COUNT`` and sets ``IRQ_STATUS.RESYNC``. An abort counts once, even when
-an early ``pix_in_sof`` and a missing record meet in one cycle. Dropping a frame
+an early ``pix_in_sof`` and a missing record meet in one cycle, and when the
+frame's own ``pix_in_sof`` beat is discarded with it. A frame that loses its
+``pix_in_sof`` counts twice: once for its beats, discarded as extra beats after
+the frame before, and once when its record frame is dropped under rule 2. Dropping a frame
 under rules 2 and 3 counts once per frame, and so does discarding the extra
 records or beats after one frame. The discarding that follows a core reset, a
 drop or an abort is not counted again. A pixel event and a record event in the

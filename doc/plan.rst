@@ -211,6 +211,11 @@ The 14-tap filter (``n = 6``) reads seven samples on each side and changes six.
 The 8-tap filter reads four and changes three, and the 4-tap filter reads two
 and changes up to two.
 
+A wide filter sees only flat lines, where ``|p1-q1| >= |p0-q0| - 8``, so the
+base mask bounds ``|p0-q0|`` by 310 there (``B`` is at most 772, at level 63
+with ``SHARPNESS`` 0). The narrow filter sees steps up to 386. The datapath of
+each filter is sized for these bounds.
+
 Deringing
 ---------
 

@@ -36,7 +36,9 @@ coverage and mutants checks run the same list, so a run must stay short.
    * - ``partial``
      - two 320x80 frames with the deringer bypassed, input at half rate
    * - ``sizes``
-     - the smallest, widest and tallest frame shapes
+     - the smallest, widest and tallest frame shapes (up to 64x4088), and
+       steps across edges up to the base mask's bound (below), with output
+       stalls
    * - ``stalls``
      - random gaps on both inputs and random output stalls
    * - ``core_reset``, ``apb_reset``
@@ -49,11 +51,13 @@ coverage and mutants checks run the same list, so a run must stay short.
        while ``PENDING`` is set
    * - ``reset_pairing``
      - a core reset that lands on the pairing of an aborted and a dropped frame
-   * - ``tall``
-     - a 64x4088 frame with output stalls
    * - ``crowded``
      - sets that wait while the next ``pix_in_sof`` is offered, and a burst
        of eight aborted frames
+   * - ``realign``
+     - a frame cut after its first beat, a lost ``pix_in_sof``, a frame with
+       only its ``side_in_sof`` record, and a core reset at pairing followed
+       by strip-paced records
 
 Frame flags
 -----------
@@ -97,6 +101,23 @@ first strip, so that each is aborted for its missing records after its first
 beat has entered the vertical pass. Their ``FRAME_DONE`` events come about 27
 cycles apart, closer than one event handshake to the APB domain, and
 ``FRAME_COUNT`` must count every one.
+
+The sources keep the ordering rule of the interface specification. The pixel
+source offers a frame's ``pix_in_sof`` once the block has taken the frame's
+``side_in_sof`` record, or earlier when the record port held one of its
+records back at the last rising edge. In ``realign`` the record source pauses
+for 300 cycles once the block has taken a later frame's ``pix_in_sof`` while
+records of an earlier frame are still to be sent, so that the block must wait
+for the rest of that record frame. After its core reset each strip's records
+are sent only after the previous strip's beats. Runs with a core reset at
+pairing read ``FRAME_COUNT`` and ``RESYNC_COUNT`` just before the reset and
+require the exact counts of the frames before it.
+
+The last three frames of ``sizes`` are directed pictures at level 63 with
+``SHARPNESS`` 0 and the deringer off. Their lines step across vertical or
+horizontal edges, luma and chroma, by every value from 293 to 310, the largest
+that the base mask admits on flat sides, and by smaller steps and larger ones
+that take the narrow filter.
 
 Power windows
 -------------
@@ -154,7 +175,7 @@ and requires exactly the expected rules to fail:
      - rules that must fail
    * - full-load window on ``stalls``
      - no beat offered, scaler not ready, run ended inside the window
-   * - full-load window on ``tall``
+   * - full-load window on ``sizes``
      - scaler not ready, beats in under 80% of the cycles
    * - full-load window on ``partial``
      - no beat offered, deringer bypassed, run ended inside the window
@@ -329,14 +350,3 @@ a group's third strip.
 
 The argument is written by hand. Sign-off's own proof does not decide the
 mutant, so its mutants check still lists survivor 22.
-
-Open points
------------
-
-A frame that is aborted for missing records before its first beat has
-entered the vertical pass keeps its ``pix_in_sof`` at the head of the input
-queue. The block pairs it again and drops it under rule 2, so the frame adds
-two to ``RESYNC_COUNT``: one for the abort and one for the drop. The interface
-specification does not say whether that is one event or two. The ``crowded``
-burst avoids the case by giving each aborted frame the records of its first
-strip.
