@@ -1,13 +1,13 @@
-# Last timing ECO on the routed database: threshold swaps only
+# Last timing ECO on the routed database: threshold swaps, sizing and hold cells
 
 # Why a second ECO
 # flow/eco.tcl repairs with estimated wires and flow/eco_route.tcl then routes every signal net again, which in r14
 # moved the worst setup path by 73 ps (+35.4 ps estimated, -37.7 ps routed, 32 endpoints at the slow corner). This
 # session times the rerouted database with its own extraction and closes setup by swapping cells on the failing
-# paths from LVT to SLVT. A swap keeps the cell's footprint and pins, so no cell moves and no wire changes, and the
-# timing seen here is the routed timing. A hold miss that is left (r14: -7.8 ps at the fast corner on 2 endpoints)
-# gets an HB4 delay cell before its flop, placed among locked cells, and only the nets of the new cells and of the
-# cells beside them are routed again.
+# paths from LVT to SLVT, and by sizing up where swaps are not enough. A swap keeps the cell's footprint and pins,
+# so its wires stay as they are. A resized cell, and an HB4 delay cell before each input that still misses hold,
+# is placed among locked cells, and only the nets of the changed cells and of the cells beside them are routed
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/parasitics.tcl
@@ -88,9 +88,12 @@ proc ppf_mend_hold_pins { margin } {
   }
 }
 
-# Swap thresholds on the failing setup paths
+# Swap thresholds, then sizes, on the failing setup paths
 # The 5 ps margin covers the input capacitance of the SLVT cells, which differs slightly from LVT's. The SLVT
-# share is far below the specification's 28% (r13: 0.21% of cells).
+# share is far below the specification's 28% (r13: 0.21% of cells). In r16 the swaps alone stopped at -18.6 ps
+# on a clock gate's enable (u_cdef_filter/_30045__clone_26/ENA) and changed one buffer's size as well
+# (eco_slew_230300, BUFx6f to BUFx24 SLVT), so the repair may also size cells up. A resized cell changes its
+# footprint, so it is placed and its nets are routed again with the hold cells below.
 set_dont_use $::env(DONT_USE_CELLS)
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -101,9 +104,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # swapped cells' nets and leaves every routed wire as it is.
 global_route -start_incremental
 if { [sta::worst_slack -max] < 5.0 } {
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -setup -sequence vt_swap,sizeup -setup_margin 5 -repair_tns 100 -verbose
 }
 set swapped 0
+set resized [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
@@ -113,20 +117,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   set new [[$inst getMaster] getName]
   if { $old != $new } {
     if { [regsub {_ASAP7_75t_[A-Z]+$} $old {}] != [regsub {_ASAP7_75t_[A-Z]+$} $new {}] } {
-      utl::error FLW 963 "$name changed from $old to $new, which is more than a threshold swap"
+      dict set resized $name $inst
+    } else {
+      incr swapped
     }
-    incr swapped
   }
 }
 utl::info FLW 965 "Swapped the threshold of $swapped cells"
-ppf_report "after threshold swaps"
+utl::info FLW 963 "Resized [dict size $resized] cells, which are placed and routed again below"
+ppf_report "after threshold swaps and sizing"
 set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
-utl::info FLW 969 "After threshold swaps: $slew_misses slew and $load_misses load misses"
+utl::info FLW 969 "After threshold swaps and sizing: $slew_misses slew and $load_misses load misses"
 
 # Mend hold with delay cells and slew with buffers, and route their nets
 set block [ord::get_db_block]
-if { [sta::worst_slack -min] < 1.0 || $slew_misses > 0 || $load_misses > 0 } {
+if { [sta::worst_slack -min] < 1.0 || $slew_misses > 0 || $load_misses > 0 || [dict size $resized] > 0 } {
   set placed [dict create]
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isFiller] } {
@@ -146,7 +152,7 @@ if { [sta::worst_slack -min] < 1.0 || $slew_misses > 0 || $load_misses > 0 } {
   utl::info FLW 908 "After the slew mend: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses (the new nets have no parasitics yet)"
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $placed $name] && [$inst getPlacementStatus] == "PLACED" } {
+    if { [dict exists $placed $name] && ![dict exists $resized $name] && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -159,7 +165,8 @@ if { [sta::worst_slack -min] < 1.0 || $slew_misses > 0 || $load_misses > 0 } {
   set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $placed $name] || [lrange [dict get $placed $name] 1 2] != [$inst getLocation] } {
+    if { ![dict exists $placed $name] || [dict exists $resized $name]
+         || [lrange [dict get $placed $name] 1 2] != [$inst getLocation] } {
       lappend changed_insts $inst
     }
   }
