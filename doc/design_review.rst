@@ -9,8 +9,9 @@ runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``).
 
 The RTL of ``ae3ea0d`` repairs the edge filter's 14-tap path for steps from
 293 to 310 and realignment after a cut frame or a lost ``pix_in_sof`` (rows
-11 and 12), and its bench passes 12 of 12 runs; a database of it is not yet
-routed, so the layout evidence below is of the RTL of ``31265ae``.
+11 and 12), and its bench passes 12 of 12 runs. Run r16 rebuilds it, and had
+not reached its final database when this was written, so the layout evidence
+below is of the RTL of ``31265ae``.
 
 The evidence is run r13 (RTL of ``31265ae``, flow of ``cd69381`` with the
 ECO routing of ``573c7cd``) unless a row says otherwise. Run r14 (flow of

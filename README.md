@@ -16,30 +16,40 @@ scaled to 800 pixels with ImageMagick's `convert`): the SRAM columns stand in
 the middle, each channel between them carrying the macros' pins, and the
 keep-out is the empty square at the north-east corner.
 
-**Status: not signed off.** The last complete build is r15
-(`runs/r15-clean-rebuild.rst`): it rebuilt the block from an empty build
-folder with every change made after r14 and took it to a GDS. Detailed
-routing converged to 0 violations, the ECO stage repaired the routed
-database and routed it again in full to 0 violations, the last ECO stage
-mended hold with three delay cells, and a new stage (`flow/eco_drc.tcl`,
-`cbb2cd0`) routed again around the 16 violations that the last stage's local
-route had left, to 0. On the final database `make flow-timing` reads setup
-met by 8.2 ps at the slow corner and hold missed by 17.6 ps at the fast
-corner on three endpoints (two SRAM input pins and one flop), which the last
-stage's hold mend did not take; `7ca5d95` extends it to macro inputs (trial:
-+1.0 ps before routing), not yet run through routing. The whole sign-off
-run on r15's final database had given these verdicts when this status was
-written: 22 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, ir and power had not ended when this was written (2 h 08 min in). `runs/signoff.csv` is still r14's.
+**Status: not signed off.** The RTL was repaired after r15 (`ae3ea0d`: the
+edge filter's 14-tap path for steps from 293 to 310, and realignment after a
+cut frame or a lost `pix_in_sof`), so r15's database, the last one taken to a
+GDS and through the whole sign-off run, is of the RTL before the repair. Run
+r16 (`runs/r16-repaired-rtl-rebuild.rst`) rebuilds the repaired RTL from an
+empty build folder with the flow of `d613f7f`. When this status was written
+it had routed clean twice (the main routing in 1 h 06 min and the ECO's full
+reroute, each to 0 violations), and the last ECO stage, which now also sizes
+cells, had taken setup from -88.4 ps to +5.2 ps at the slow corner (routed
+parasitics) and mended hold with 8 delay cells; its local route left 311
+violations, which `flow/eco_drc.tcl` was routing again. r16 has no final
+database yet, so there is no sign-off verdict, flow timing or power figure
+of the repaired RTL, and the whole sign-off run on r16 remains to be done.
+The flow's ECO stages are part of `make final` and run on every build; no
+ECO script or patch was written for r15's database alone.
+
+The figures below are r15's final database (RTL of `31265ae`, flow of
+`cbb2cd0`). Its whole sign-off run had given these verdicts when it was
+stopped: 22 passed (lock, size, design, bench, structure, coverage,
+placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl,
+parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack
+and electrical failed, frozen, rebuilt and antenna not applicable; routing,
+ir and power had not ended. `runs/signoff.csv` is still r14's.
 
 - Slack: setup +8.2 ps at the slow corner (r14: -37.7 ps); hold -17.6 ps at
   the fast corner on 3 endpoints: `u_lb_luma_3/u_macro/wd_in[88]` (-17.6),
   `u_lb_luma_4/u_macro/addr_in[2]` (-2.8) and `dr_chroma[19]/D` (-0.2), the
-  same before and after the last reroute.
+  same before and after the last reroute; `7ca5d95` extends the last
+  stage's hold mend to macro inputs.
 - Electrical: 2 pins over the 0.32 ns slew limit at the slow corner
   (`eco_hold_843134/A` 0.430 ns, `hold31472/Y` 0.421 ns, both on hold cells
   whose wires the ECO's full reroute laid out after repair); the last ECO
-  stage counts them (FLW-0969) and does not yet repair them. Every load item
-  and port_buffers pass (r14's port_buffers miss is fixed).
+  stage counted them (FLW-0969) and did not repair them then; `4bae4f0`
+  adds the slew mend to that stage. Every load item and port_buffers pass.
 - Release 1.0 is not made: it waits for a SIGNOFF PASS.
 - Power (`make power`, typical corner, final SPEF): idle 13.22% of full
   load (limit 15%; r14: 16.76%) and partial load 37.00% (45%), both met; the
@@ -66,9 +76,9 @@ From here on, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. The plan gives the rule in its section on
 the RTL freeze.
 
-Four changes have been made since. The first three are cycle-exact on every
+Six changes have been made since. The first three are cycle-exact on every
 bench run; the fourth adds one cycle of latency at the line buffer's input and
-keeps the rate:
+keeps the rate; the last two mend faults that directed bench cases found:
 
 | commit | unit | reason |
 |---|---|---|
@@ -76,17 +86,20 @@ keeps the rate:
 | `5286efc` | `u_cdef_filter` | the worst setup paths after global routing (-319 ps before repair, run r07) end on the position update; the row compares are registered with the step |
 | `799d642` | `u_linebuf` | r10's worst setup path at SS (-387 ps, `dw_part[1]` to `cm_wdata[114]`, 1.1 ns of data delay through a select decoded and fanned out to the SRAM write words); the write-row and beat selects are registered a cycle early, one copy per 40-bit group |
 | `31265ae` | `u_linebuf` | r12's worst setup path on the routed database (-272.4 ps at SS, a clock-gating check): `u_cdef_filter/out_valid` crossed the core and decoded the deringed-row write enables of the bank clock gates in the same cycle; the final stream is registered where it enters the line buffer (one beat, full rate) |
+| `ae3ea0d` | `ppf_edge_filter` (both passes) | the directed edge frames of bench run `sizes` read p0 and q0 256 off for steps from 293 to 310 on the 14-tap filter: `7 (p0 - q0)` and its high part were sized for steps up to 278; both are one bit wider |
+| `ae3ea0d` | `u_side_unpack`, `u_frame_ctrl` | bench run `realign`: a cut frame or a lost `pix_in_sof` stopped both streams, and a frame aborted before its own `pix_in_sof` entered the vertical pass counted twice; the ordering rule allows an early `pix_in_sof` while the record port is stalled, the pairing waits for the next `side_in_sof` after an abort or a dropped record frame, and the aborted state discards the frame's own `pix_in_sof` |
 
 Run r09 was built from the RTL before them, run r10 from `5286efc`, run r12
-from `799d642`, and run r13 from `31265ae`. After `31265ae` the 12 bench runs
-pass (3.3039 Gsample/s on `workload`), and `signoff run --only
-bench,coverage,mutants` passes, with the same four survivors as before.
+from `799d642`, runs r13 to r15 from `31265ae`, and run r16 from `ae3ea0d`.
+After `ae3ea0d` the 12 bench runs pass (3.3039 Gsample/s on `workload`), and
+`signoff run --only lock,design,bench,coverage,mutants` in `make ci` passes,
+with the same four survivors as before (9, 10, 22 and 26).
 
 ## Targets and results
 
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `31265ae` |
+| throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `ae3ea0d` |
 | setup, slow corner, functional mode | no negative slack | +8.2 ps on r15's final database with its SPEF (`make flow-timing`, functional mode, one corner a session); sign-off: SLACK_SETUP. Earlier: r14 -37.7 ps (32 endpoints; flow and sign-off agreed to 0.1 ps), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
 | hold, both corners and modes | no negative slack | **not met**: -17.6 ps at the fast corner on 3 endpoints of r15's final database (two SRAM input pins, `u_lb_luma_3/u_macro/wd_in[88]` and `u_lb_luma_4/u_macro/addr_in[2]`, and `dr_chroma[19]/D` at -0.2 ps); +1.4 ps at the slow corner; sign-off: SLACK_HOLD. Earlier: r14 -7.8 ps (2 endpoints), r13 -6.5 ps, r10 -209.1 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
 | sign-off checks, whole run | pass | r15 (not ended when written): 22 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, ir and power had not ended when this was written (2 h 08 min in); slack fails on hold only (setup met), electrical on 2 slew pins at SS. r14: SIGNOFF FAIL, 26 passed; r10: eight checks open | r15, `signoff run --record` on `cbb2cd0`'s flow, started with both pending rows taken out |
@@ -102,9 +115,9 @@ bench,coverage,mutants` passes, with the same four survivors as before.
 | static IR drop | 3% at 1.25 x full load (2.4% at full load) | sign-off's ir check on r15 had not ended when written; the flow's analyzer with `make power`'s windows on r15: 1.03% / 1.40% full, 0.85% / 0.79% partial, 0.38% / 0.36% idle. r14: sign-off 1.62% and 1.56%; r10: 2.95% and 2.93% | r15, `signoff run` (ir), `make power` |
 | idle standard-cell power | at most 15% of full load | 13.22% (7.737 of 58.509 mW) on r15's final database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r14: 16.76%, not met | r15, `make power` |
 | partial-load standard-cell power | at most 45% of full load | 37.00% (21.651 of 58.509 mW), same database; SRAMs 39.466 mW more (estimate, as above). r14: 39.67% | r15, `make power` |
-| bench on the RTL | every run passes | 12 of 12 (sign-off's bench check, 16 of 16 items) | r15's whole run, `31265ae` |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | r15's whole run |
-| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | r15's whole run |
+| bench on the RTL | every run passes | 12 of 12 (`make bench`; sign-off's bench check, 16 of 16 items) | `make ci` on a clean clone of `a1a2f48` (RTL of `ae3ea0d`) |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | `make ci` on `a1a2f48` |
+| mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | `make ci` on `a1a2f48` |
 | constraints and taps before routing | `signoff run --early` passes | SIGNOFF PARTIAL, lock, placement, sdc, constrained, exceptions passed | r10's placed database, `315639e` |
 
 ## Using it
@@ -133,12 +146,12 @@ It runs the reference model's tests, and then these side by side:
 
 It ends with a line `N passed, M failed`.
 
-CI's run of `.ci/run` on a clean checkout of `76057b0`, the last landing,
-passed in 2,480 s (41.3 minutes), over the requirements' aim of 20 minutes;
-on `60d062b`, the landing before, the same run took 1,203 s (20.1 minutes),
-with no change to `make ci` or to what it builds between the two, so the
-difference is the machine that ran it; the run before the function checks
-moved beside the flow (on `9cc7ecc`) took 2,610 s. `make ci` on `2530551` in
+CI's run of `.ci/run` on a clean checkout of the last landing (`87b0f38`)
+passed in 2,340 s (39 minutes), over the requirements' aim of 20 minutes; on
+`76057b0` it took 2,480 s and on `60d062b` 1,203 s, with no change to `make
+ci` or to what it builds between them, so the difference is the machine that
+ran it. `.ci/run` on a clean clone of `a1a2f48` on this machine, with an
+empty HOME and beside a flow run's placement and tree, took 20 min 48 s. `make ci` on `2530551` in
 a fresh work tree with an empty build folder on this machine
 (`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs running) took 1,218 s: the
 flow through global placement 1,056 s, the function checks 1,218 s beside it
