@@ -47,6 +47,33 @@ proc ppf_read_drc { file } {
 }
 
 # Collect the signal nets of the violations and of the cells around them
+# Destroy the wires of every net of each cell that the log names in DRT-1231, and count them
+proc ppf_free_pins { log_file } {
+  global block
+  set stream [open $log_file r]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 989 "DRT-1231 names $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc ppf_nets_near { violations } {
   global block dbu halo changed_nets
   set changed_nets [dict create]
@@ -114,6 +141,7 @@ if { $routed == "not routed" } {
   if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
+  set log_file $::env(LOG_DIR)/5_7_eco_drc.log
   set attempt 0
   if { [llength $violations] > 0 } {
     remove_fillers
@@ -130,7 +158,24 @@ if { $routed == "not routed" } {
       [llength $violations] violations are destroyed and routed again"
     set report $::env(REPORTS_DIR)/5_7_eco_drc_$attempt.rpt
     file delete -force $report
-    detailed_route -output_drc $report {*}$route_args
+
+    # Route again after DRT-1231
+    # In r16 the first attempt stopped in its third iteration with DRT-1231 on a pin of a cell whose nets it had
+    # not touched (u_out/queue_data[3][28]/SI), as flow/eco_vt.tcl's local route can. The nets of each cell that
+    # the log names lose their wires too, and the router starts again, up to four times.
+    for { set retry 0 } { 1 } { incr retry } {
+      if { ![catch { detailed_route -output_drc $report {*}$route_args } message] } {
+        break
+      }
+      if { $retry >= 4 || ![string match *DRT-1231* $message] || ![file exists $log_file] } {
+        utl::error FLW 995 "Detailed routing failed: $message"
+      }
+      set freed [ppf_free_pins $log_file]
+      if { $freed == 0 } {
+        utl::error FLW 998 "Detailed routing stopped with DRT-1231 and no wire of the cells it names was left to destroy"
+      }
+      utl::warn FLW 999 "Detailed routing stopped with DRT-1231; $freed nets of the cells it names lose their wires, retry [expr { $retry + 1 }]"
+    }
     set violations [ppf_read_drc $report]
     utl::info FLW 991 "Attempt $attempt left [llength $violations] violations"
   }
