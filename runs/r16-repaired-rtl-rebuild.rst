@@ -210,12 +210,22 @@ iterations (1,036, 354, 339, 312) and held there to its 64th iteration
 centres of SRAM pin groups and then legalized into the channels, caused the
 clusters was not checked. ``flow/eco_drc.tcl`` then destroyed the wires of
 the 5,841 nets within 1 um of the 311 violations and routed them again from
-their guides (attempt 1 of 3), from 14:23 UTC; it was still routing when
-this record was written.
+their guides (attempt 1 of 3), from 14:23 UTC. After 7,382 and then 554
+violations, the router stopped in the third iteration::
+
+   [ERROR DRT-1231] Pin u_out/queue_data\[3\]\[28\]$_DFFE_PP_/SI does not have access point
+   Error: eco_drc.tcl, 142 DRT-1231
+
+The stage had no retry for DRT-1231, which the last ECO stage already has.
+``04cbb2a`` adds it: the nets of each cell that the log names lose their
+wires, and the router starts again, up to four times. ``make final`` was
+started once more and resumed at ``flow/eco_drc.tcl`` by the kept databases'
+hashes, as intended; the session ended during its first iteration, so the
+retry itself has not run yet.
 
 Not run yet on r16
 ------------------
 
-The final stage and the GDS, ``make flow-timing``, ``make clock-report`` on
+The DRC reroute to its end, the final stage and the GDS, ``make flow-timing``, ``make clock-report`` on
 the final database, the project's checks, ``make power``, the views and the
 whole sign-off run.

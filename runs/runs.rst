@@ -210,8 +210,8 @@ without macros.
      - ``ae3ea0d`` (flow ``4bae4f0``, last ECO stage ``d613f7f``)
      - clean rebuild of the repaired RTL; main routing and the ECO's full
        reroute each converged to 0; the last ECO stage's local route left
-       311 violations, which ``flow/eco_drc.tcl`` was routing again when
-       recorded; no final database yet
+       311 violations, and ``flow/eco_drc.tcl`` stopped with DRT-1231 after
+       two iterations (554); no final database yet
      - 138,311
      - +5.2 (after the last stage's swaps and sizing, routed parasitics;
        -88.4 after the full reroute)
@@ -219,5 +219,6 @@ without macros.
      - -18.2 ps at the fast corner after the full reroute, mended with 8
        HB4 cells, not timed again yet
      - 0
-     - 311 (router, last ECO stage), being routed again
+     - 311 (router, last ECO stage); 554 after two iterations of the DRC
+       reroute, which then stopped
      - 

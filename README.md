@@ -26,8 +26,10 @@ it had routed clean twice (the main routing in 1 h 06 min and the ECO's full
 reroute, each to 0 violations), and the last ECO stage, which now also sizes
 cells, had taken setup from -88.4 ps to +5.2 ps at the slow corner (routed
 parasitics) and mended hold with 8 delay cells; its local route left 311
-violations, which `flow/eco_drc.tcl` was routing again. r16 has no final
-database yet, so there is no sign-off verdict, flow timing or power figure
+violations. `flow/eco_drc.tcl` routed the 5,841 nets around them again
+(554 violations after two iterations) and then stopped with DRT-1231, for
+which `04cbb2a` adds a retry that has not run yet. r16 has no final
+database, so there is no sign-off verdict, flow timing or power figure
 of the repaired RTL, and the whole sign-off run on r16 remains to be done.
 The flow's ECO stages are part of `make final` and run on every build; no
 ECO script or patch was written for r15's database alone.
