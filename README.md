@@ -153,7 +153,9 @@ passed in 2,340 s (39 minutes), over the requirements' aim of 20 minutes; on
 `76057b0` it took 2,480 s and on `60d062b` 1,203 s, with no change to `make
 ci` or to what it builds between them, so the difference is the machine that
 ran it. `.ci/run` on a clean clone of `a1a2f48` on this machine, with an
-empty HOME and beside a flow run's placement and tree, took 20 min 48 s. `make ci` on `2530551` in
+empty HOME and beside a flow run's placement and tree, took 20 min 48 s, and
+on a clean clone of `ba5ef62` with the machine otherwise idle 17 min 11 s
+(flow to global placement 870 s, function checks 1,025 s beside it). `make ci` on `2530551` in
 a fresh work tree with an empty build folder on this machine
 (`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs running) took 1,218 s: the
 flow through global placement 1,056 s, the function checks 1,218 s beside it
