@@ -9,6 +9,14 @@
 # signal net that a violation names, and every signal net of a cell within PPF_DRC_HALO um of a violation, loses
 # its wire, the router starts those nets again from the guides that the database keeps, and the report is read
 # again, up to three times. A violation left after that stops the flow here.
+#
+# In run r16 the local route left 311 violations (r15: 16), spread over the die, most of them shorts and
+# end-of-line keep-outs on M2 between signal nets in the logic beside the SRAM columns. One local attempt destroyed
+# the wires of the 5,841 nets within 1 um of them and left 310 after 64 iterations (reports/5_7_eco_drc_1.rpt):
+# with the other wires held, the router does not clear them. The main routing and the ECO's full reroute of the
+# same placement each ended with none. When the local route leaves more than PPF_DRC_LOCAL_MAX violations (100
+# unless set), this stage therefore destroys every signal wire and routes the whole block again from the guides,
+# as flow/eco_route.tcl does (about an hour at 12 threads); a violation left after that stops the flow.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/eco_common.tcl
@@ -16,6 +24,7 @@ load_design 5_6_eco_vt.odb 5_6_eco_vt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr { [env_var_exists_and_non_empty PPF_DRC_HALO] ? $::env(PPF_DRC_HALO) : 1.0 }]
+set local_max [expr { [env_var_exists_and_non_empty PPF_DRC_LOCAL_MAX] ? $::env(PPF_DRC_LOCAL_MAX) : 100 }]
 
 # Read a report of detailed_route -output_drc: a list of {type sources {x0 y0 x1 y1} layer}
 proc ppf_read_drc { file } {
@@ -124,6 +133,28 @@ proc ppf_nets_near { violations } {
   }
 }
 
+# Route in detail, and route again after DRT-1231
+# In r16 the first attempt stopped in its third iteration with DRT-1231 on a pin of a cell whose nets it had not
+# touched (u_out/queue_data[3][28]/SI), as flow/eco_vt.tcl's local route can. The nets of each cell that the log
+# names lose their wires too, and the router starts again, up to four times.
+proc ppf_route_with_retry { report } {
+  global route_args log_file
+  file delete -force $report
+  for { set retry 0 } { 1 } { incr retry } {
+    if { ![catch { detailed_route -output_drc $report {*}$route_args } message] } {
+      return
+    }
+    if { $retry >= 4 || ![string match *DRT-1231* $message] || ![file exists $log_file] } {
+      utl::error FLW 995 "Detailed routing failed: $message"
+    }
+    set freed [ppf_free_pins $log_file]
+    if { $freed == 0 } {
+      utl::error FLW 998 "Detailed routing stopped with DRT-1231 and no wire of the cells it names was left to destroy"
+    }
+    utl::warn FLW 999 "Detailed routing stopped with DRT-1231; $freed nets of the cells it names lose their wires, retry [expr { $retry + 1 }]"
+  }
+}
+
 set route_file [open $::env(RESULTS_DIR)/5_6_eco_vt.route r]
 set routed [string trim [read $route_file]]
 close $route_file
@@ -146,6 +177,25 @@ if { $routed == "not routed" } {
   if { [llength $violations] > 0 } {
     remove_fillers
   }
+  if { [llength $violations] > $local_max } {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 909 "[llength $violations] violations are more than $local_max: the wires of all $destroyed\
+      signal nets are destroyed and the block is routed again from the guides"
+    set report $::env(REPORTS_DIR)/5_7_eco_drc_full.rpt
+    ppf_route_with_retry $report
+    set violations [ppf_read_drc $report]
+    utl::info FLW 912 "The full reroute left [llength $violations] violations"
+    if { [llength $violations] > 0 } {
+      utl::error FLW 913 "[llength $violations] routing violations are left after the full reroute ($report)"
+    }
+    set attempt 1
+  }
   while { [llength $violations] > 0 } {
     incr attempt
     if { $attempt > 3 } {
@@ -157,25 +207,7 @@ if { $routed == "not routed" } {
     utl::info FLW 959 "Attempt $attempt: the wires of [dict size $changed_nets] nets within $halo um of\
       [llength $violations] violations are destroyed and routed again"
     set report $::env(REPORTS_DIR)/5_7_eco_drc_$attempt.rpt
-    file delete -force $report
-
-    # Route again after DRT-1231
-    # In r16 the first attempt stopped in its third iteration with DRT-1231 on a pin of a cell whose nets it had
-    # not touched (u_out/queue_data[3][28]/SI), as flow/eco_vt.tcl's local route can. The nets of each cell that
-    # the log names lose their wires too, and the router starts again, up to four times.
-    for { set retry 0 } { 1 } { incr retry } {
-      if { ![catch { detailed_route -output_drc $report {*}$route_args } message] } {
-        break
-      }
-      if { $retry >= 4 || ![string match *DRT-1231* $message] || ![file exists $log_file] } {
-        utl::error FLW 995 "Detailed routing failed: $message"
-      }
-      set freed [ppf_free_pins $log_file]
-      if { $freed == 0 } {
-        utl::error FLW 998 "Detailed routing stopped with DRT-1231 and no wire of the cells it names was left to destroy"
-      }
-      utl::warn FLW 999 "Detailed routing stopped with DRT-1231; $freed nets of the cells it names lose their wires, retry [expr { $retry + 1 }]"
-    }
+    ppf_route_with_retry $report
     set violations [ppf_read_drc $report]
     utl::info FLW 991 "Attempt $attempt left [llength $violations] violations"
   }
