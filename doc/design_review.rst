@@ -9,9 +9,17 @@ runs are those of ``tb/ppf_tb.sv`` (``+test=NAME``).
 
 The RTL of ``ae3ea0d`` repairs the edge filter's 14-tap path for steps from
 293 to 310 and realignment after a cut frame or a lost ``pix_in_sof`` (rows
-11 and 12), and its bench passes 12 of 12 runs. Run r16 rebuilds it, and had
-not reached its final database when this was written, so the layout evidence
-below is of the RTL of ``31265ae``.
+11 and 12), and its bench passes 12 of 12 runs. Run r16
+(``runs/r16-repaired-rtl-rebuild.rst``) rebuilt it from an empty build folder
+to the GDS, and its whole sign-off run gave SIGNOFF PASS (28 checks passed,
+among them slack, electrical, clocks, crossings, ir with 1.63% and 1.53%,
+routing, drc, lvs, gatesim, bench, coverage and mutants). On its final
+database the project's checks pass (scan shift 16 of 16 chains, four-state
+23 of 23, 0.34% SLVT, floorplan and scan, feed points, views), ``make
+power`` meets both ratios (idle 12.81%, partial 36.61%), and the clock tree
+misses the plan's skew budget (162.0 ps at the slow corner against 100 ps).
+Where a row below cites an open slack or electrical item of an earlier run,
+r16 closes it.
 
 The evidence is run r13 (RTL of ``31265ae``, flow of ``cd69381`` with the
 ECO routing of ``573c7cd``) unless a row says otherwise. Run r14 (flow of

@@ -5,11 +5,10 @@ Speedwell-PPF integration notes
 You place it unrotated in the SoC floorplan, feed it from the SoC's bumps over
 its own M8 and M9 grid, and connect its streams, registers, clocks, resets and
 scan chains at its edges. The functions behind the ports are in the interface
-specification. The block is not signed off. The database handed over is run
-r15's final database (RTL of ``31265ae``, flow of ``cbb2cd0``), and every
-result below comes from it unless a row says otherwise. The RTL in this tree
-has since been repaired in the edge filter and in realignment, and a database
-of the repaired RTL is not yet routed.
+specification. The block is signed off: the whole sign-off run on the database
+handed over gave SIGNOFF PASS. The database is run
+r16's final database (RTL of ``ae3ea0d``, flow of ``4eb6d0a``), and every
+result below comes from it unless a row says otherwise.
 
 Outline
 -------
@@ -177,15 +176,14 @@ the block leaves.
    * - figure
      - value
    * - static drop at full load, flow's analyzer (``make power``)
-     - 1.03% on VDD and 1.40% on VSS (limit 2.4%), an estimate, since the
+     - 1.05% on VDD and 1.39% on VSS (limit 2.4%), an estimate, since the
        SRAMs' power comes from their typical-only abstract
    * - static drop, sign-off's drop check
-     - not read on the final database (its whole sign-off run was stopped
-       before the ir check ended); on run r14's database, with 141.4 mW, it
-       read 1.62% on VDD and 1.56% on VSS
+     - 1.63% on VDD and 1.53% on VSS with 137.9 mW of workload power
+       (limit 2.4%)
 
-By the flow's analyzer the block leaves 1.37 points of the 2.4% at full load
-on VDD and 1.00 on VSS. Sign-off's drop check decides the limit.
+By sign-off's drop check the block leaves 0.77 points of the 2.4% at full
+load on VDD and 0.87 on VSS.
 
 Power and IR
 ~~~~~~~~~~~~
@@ -210,30 +208,30 @@ on the final database. The table is written to
      - ratio (limit)
    * - idle
      - 16,000
-     - 4.171
-     - 3.244
-     - 0.322
-     - 7.737
+     - 3.968
+     - 3.103
+     - 0.312
+     - 7.383
      - 4.495
-     - 12.232
-     - 13.22% (15%)
+     - 11.877
+     - 12.81% (15%)
    * - partial load
      - 17,577
-     - 11.852
-     - 9.495
-     - 0.304
-     - 21.651
+     - 11.562
+     - 9.249
+     - 0.294
+     - 21.105
      - 39.466
-     - 61.117
-     - 37.00% (45%)
+     - 60.571
+     - 36.61% (45%)
    * - full load
      - 50,000
-     - 35.644
-     - 22.595
-     - 0.270
-     - 58.509
+     - 35.240
+     - 22.141
+     - 0.262
+     - 57.643
      - 39.460
-     - 97.969
+     - 97.103
      - (reference)
 
 The ratios are standard-cell power against full load, and both pass.
@@ -287,17 +285,17 @@ the abstract charges 2.69 mW.
      - VDD
      - VSS
    * - flow's analyzer, idle
-     - 12.23 mW
-     - 0.38% (2.66 mV)
-     - 0.36% (2.55 mV)
+     - 11.88 mW
+     - 0.41% (2.88 mV)
+     - 0.41% (2.90 mV)
    * - flow's analyzer, partial load
-     - 61.12 mW
-     - 0.85% (5.92 mV)
-     - 0.79% (5.55 mV)
+     - 60.57 mW
+     - 0.87% (6.06 mV)
+     - 0.83% (5.79 mV)
    * - flow's analyzer, full load
-     - 97.97 mW
-     - 1.03% (7.24 mV)
-     - 1.40% (9.81 mV)
+     - 97.10 mW
+     - 1.05% (7.36 mV)
+     - 1.39% (9.76 mV)
 
 The flow's drop figures come from ``scripts/ir_estimate.py`` with each
 window's instance power, the SRAMs at their clocked figure, fed at the bumps'
@@ -346,32 +344,42 @@ insertion delay, which the Liberty model will carry.
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk``, ``make clock-report`` with the final SPEF
+   * - ``make clock-report`` with the final SPEF
      - slow corner
      - typical corner
      - fast corner
-   * - latest insertion at the registers
-     - 508.8 ps
-     - 392.6 ps
-     - 326.8 ps
-   * - skew at the registers
-     - 168.5 ps
-     - 132.8 ps
-     - 112.0 ps
-   * - worst register clock slew
-     - 56.3 ps
-     - 42.3 ps
-     - 36.3 ps
-   * - worst port register from the registers' mean arrival
-     - 89.8 ps
-     - 68.3 ps
-     - 56.4 ps
-   * - SRAMs' mean arrival from the registers' mean
-     - 9.8 ps
-     - 7.7 ps
-     - 6.0 ps
-
-The ``apb_clk`` tree was not measured on the final database.
+   * - ``core_clk``, latest insertion at the registers
+     - 486.0 ps
+     - 379.9 ps
+     - 319.8 ps
+   * - ``core_clk``, skew at the registers
+     - 162.0 ps
+     - 132.3 ps
+     - 116.1 ps
+   * - ``core_clk``, worst register clock slew
+     - 58.0 ps
+     - 45.0 ps
+     - 39.5 ps
+   * - ``core_clk``, worst port register from the registers' mean arrival
+     - 90.7 ps
+     - 67.6 ps
+     - 55.1 ps
+   * - ``core_clk``, SRAMs' mean arrival from the registers' mean
+     - 24.5 ps
+     - 16.2 ps
+     - 11.2 ps
+   * - ``apb_clk``, latest insertion at the registers
+     - 203.9 ps
+     - 153.0 ps
+     - 124.7 ps
+   * - ``apb_clk``, skew at the registers
+     - 62.0 ps
+     - 44.6 ps
+     - 35.1 ps
+   * - ``apb_clk``, worst port register from the registers' mean arrival
+     - 39.8 ps
+     - 29.8 ps
+     - 24.0 ps
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low. You hold each
 low for at least four cycles of its own clock, with that clock running, and
@@ -462,7 +470,7 @@ Every flip-flop is a scan flip-flop (``SDFHx*``), stitched into 16 chains by
      - length (``make check-floorplan-final``)
    * - 0 to 14
      - ``core_clk``
-     - 2,997 to 3,003 flip-flops
+     - 2,998 to 3,003 flip-flops
    * - 15
      - ``apb_clk``
      - 258 flip-flops
@@ -483,9 +491,8 @@ is not timed.
 
 On the final netlist ``make scan-shift`` shifts 16 of 16 chains, every bit
 checked. That simulation has no delays, so it shows the chains' order,
-inversion and clocking, not their timing. In the shift mode sign-off's slack
-check misses hold at the fast corner on the same three SRAM and register
-inputs as in the functional mode (worst -17.6 ps), and on no scan link.
+inversion and clocking, not their timing. Sign-off's slack check times the
+shift mode at every corner and passes.
 
 Hand-off views
 --------------
@@ -494,8 +501,7 @@ Hand-off views
 ``build/views`` and then runs ``make views-check`` on them. The SDC of each
 mode and the timing model of each corner come from an OpenROAD session of
 their own. The table gives what was run on the final database (``make
-views``, ``make views-selftest`` and the whole sign-off run, which was stopped
-before its routing, ir and power checks ended).
+views``, ``make views-selftest`` and the whole sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +512,7 @@ before its routing, ir and power checks ended).
    * - GDS
      - sign-off's DRC deck on 173 of the die's 864 windows, and its LVS trace
        of metal and vias to the cells' pins (the kit has no LVS deck)
-     - DRC and LVS pass. The routing check had not ended when the run was
-       stopped.
+     - DRC, LVS and the routing check (rules, opens, shorts) pass.
    * - final Verilog netlist
      - equivalence with the synthesized netlist (``scan_en`` and
        ``test_mode`` at 0), comparison with the RTL, the bench on the
@@ -515,15 +520,14 @@ before its routing, ir and power checks ended).
        ``make vt-mix``
      - Equivalence, the RTL comparison, structure and the netlist bench
        (24 of 24) pass, scan shift 16 of 16, four-state 23 of 23 outputs
-       known, SLVT 0.44%.
+       known, SLVT 0.34%.
    * - SPEF
      - The flow's SPEF fed ``make clock-report`` and ``make flow-timing``.
        Sign-off extracts its own parasitics, checks them, and times and
        powers the block with them.
-     - Parasitics and corners pass. Slack is open (setup met, +8.2 ps at
-       the slow corner, hold -17.6 ps at the fast corner on 3 endpoints in
-       both modes), and so is the electrical check (2 slew misses at the
-       slow corner). ``make flow-timing`` on the flow's SPEF gives the same
+     - Parasitics, corners, slack and electrical pass. Setup is +3.4 ps at
+       the slow corner and hold +1.1 ps at the fast corner, functional
+       mode. ``make flow-timing`` on the flow's SPEF gives the same
        functional figures to 0.1 ps.
    * - SDC, functional and shift modes
      - sign-off's sdc, constrained and exceptions checks
@@ -549,16 +553,16 @@ view is typical only, so every path through a macro is an estimate, in
 sign-off and in the Liberty model that will be built.
 
 Each Liberty arc holds one delay, the late one. The model therefore times hold
-at an output from the latest clock-to-output path, and reads up to 256 ps (SS)
-and 167 ps (FF) more hold slack than the block at ``pix_out_valid``. Time hold
+at an output from the latest clock-to-output path, and reads up to 199.1 ps
+(SS) and 128.7 ps (FF) more hold slack than the block at ``pix_in_ready``. Time hold
 at the block's outputs from the block's own figures, or flat. The reset bounds
 (``set_max_delay -ignore_clock_latency``) cannot be expressed as a setup arc,
 so keep them in the top's SDC. Use the model with propagated clocks. With an
 ideal clock at the top, the model's clock tree delay is left out of every arc.
 
 On the final database the flow's timing (``make flow-timing`` with the
-flow's extraction) and sign-off's slack check give the same hold figures to
-0.1 ps, so the Liberty model, built from the flow's SPEF, times the block as
+flow's extraction) and sign-off's slack check give the same setup and hold
+figures to 0.1 ps, so the Liberty model, built from the flow's SPEF, times the block as
 sign-off does.
 
 Both SDC files of the repository source ``sdc.tcl`` of the sign-off command to
@@ -568,13 +572,12 @@ are written out with those pins resolved, so a top reads them without it.
 What is open
 ------------
 
-The sign-off checks open on the final database are listed in
-``signoff/pending`` with their figures and causes: slack (hold -17.6 ps at
-the fast corner on 3 endpoints in both modes, two of them SRAM input pins;
-setup is met) and electrical (2 slew misses at the slow corner, on a hold
-cell of the last ECO stage and one of the hold repair). Its routing converged
-to 0 violations, and its lvs, drc, rtl, clocks, equiv and gatesim checks
-pass. The whole sign-off run was stopped before its routing, ir and power
-checks ended, so those have no verdict on this database. For you the most
-important are the hold misses at the SRAM inputs, which a top cannot mend
-from outside the block.
+No sign-off check is open, and ``signoff/pending`` is empty. The clock tree
+misses the design plan's own skew budget (162.0 ps at the slow corner
+against 100 ps), which sign-off does not judge; its clocks check, which
+holds the port registers within 50 ps of their mean arrival, passes. The
+hold margin is small (+1.1 ps at the fast corner, on the input of the
+side-information macro), so time hold flat at the top or keep the margin
+that the top's own tree needs. Every path through a macro rests on the
+macro's typical-only timing view, and every SRAM power figure is an
+estimate.

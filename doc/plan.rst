@@ -683,6 +683,14 @@ clock-report CLOCK_STAGE=6_final``) the skew is 168.5 ps slow, 112.0 fast and
 clock slew 56.3 ps, the SRAMs 9.8 ps from the registers' mean and the worst
 port register 89.8 ps from the mean; the skew budget stays unmet.
 
+Run r16 (RTL of ``ae3ea0d``, the same tree flow) measures on its final
+database with its SPEF 162.0 ps of skew at the slow corner (116.1 fast, 132.3
+typical), latest insertion 486.0 ps, worst register clock slew 58.0 ps, the
+SRAMs 24.5 ps from the registers' mean and the worst port register 90.7 ps
+from the mean; ``apb_clk`` has 62.0 ps of skew and 203.9 ps of latest
+insertion (``runs/r16-repaired-rtl-rebuild.rst``). The skew and insertion
+budgets stay unmet.
+
 Test
 ----
 

@@ -218,14 +218,191 @@ violations, the router stopped in the third iteration::
 
 The stage had no retry for DRT-1231, which the last ECO stage already has.
 ``04cbb2a`` adds it: the nets of each cell that the log names lose their
-wires, and the router starts again, up to four times. ``make final`` was
-started once more and resumed at ``flow/eco_drc.tcl`` by the kept databases'
-hashes, as intended; the session ended during its first iteration, so the
-retry itself has not run yet.
+wires, and the router starts again, up to four times.
 
-Not run yet on r16
+DRC reroute, second session
+---------------------------
+
+On 2026-12-25 from 15:54 UTC, ``make final`` resumed at
+``flow/eco_drc.tcl`` by the kept databases' hashes. Attempt 1 stopped again
+with DRT-1231 on the same pin after 7,382 and 554 violations; the retry
+took the wires of that cell's 4 nets and routed the 5,841 nets again: 7,700,
+864, 614, 316, then 310 in every iteration from the fifth to the 64th
+(``reports/5_7_eco_drc_1.rpt``: 144 end-of-line keep-outs, 65 metal
+spacings, 40 shorts, 25 cut spacings, 21 end-of-line spacings and 15
+rechecks; 180 on M2 and 99 on M3; 42 of them between 210 and 220 um in x
+and 80 and 90 um in y, in the ``u_linebuf`` logic beside an SRAM column;
+59 name VSS). Attempt 2 started on 5,212 nets and was stopped, since the
+count had not moved in 60 iterations with those nets free.
+
+``4eb6d0a`` changes the stage: when the last ECO stage's local route leaves
+more than ``PPF_DRC_LOCAL_MAX`` violations (100), it destroys every signal
+wire and routes the whole block again from the guides, as
+``flow/eco_route.tcl`` does, with the same DRT-1231 retry. On this run::
+
+   [INFO FLW-0948] The last ECO stage's route left 311 violations
+   [INFO FLW-0909] 311 violations are more than 100: the wires of all 168933 signal nets are destroyed and the block is routed again from the guides
+   [INFO FLW-0912] The full reroute left 0 violations
+
+The router took 48 min 15 s at 12 threads (peak 45.6 GB): 47,540
+violations after the first iteration, then 5,018, 2,337, 59, 10, 10 and
+0; 1,190,335 um, 1,714,834 vias. No DRT-1231 stop. Why the local routes
+held 310 violations that a full route clears was not found.
+
+Final stage
+-----------
+
+The final stage (fill, report with its own extraction, GDS merge) took
+about 9 minutes to the report and 17 min 41 s in all to the GDS, and ended
+at 18:12 UTC. ``make flow-timing STAGE=6_final`` (flow's functional SDC,
+one corner a session, the stage's own extraction)::
+
+   slow FIGURE setup_slack_ps 3.4
+   slow FIGURE hold_slack_ps 10.8
+   slow FIGURE slew_pins_over 0
+   slow FIGURE load_pins_over 0
+   fast FIGURE setup_slack_ps 254.0
+   fast FIGURE hold_slack_ps 1.1
+   fast FIGURE slew_pins_over 0
+   fast FIGURE load_pins_over 0
+
+The full reroute from the kept guides moved the worst setup path from the
+last ECO stage's +5.2 ps to +3.4 ps. Every endpoint meets setup and hold at
+both corners in the flow's timing, with no slew or load miss.
+
+Clock tree on the final database
+--------------------------------
+
+``flow/clock_report.tcl`` on ``6_final`` with its SPEF, one corner a
+session at 2 threads (the commands of ``make clock-report
+CLOCK_STAGE=6_final``, run directly beside the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+     - typical
+   * - core_clk skew at the registers (ps)
+     - 162.0
+     - 116.1
+     - 132.3
+   * - core_clk insertion, latest (ps)
+     - 486.0
+     - 319.8
+     - 379.9
+   * - worst register clock slew (ps)
+     - 58.0
+     - 39.5
+     - 45.0
+   * - port registers, worst from the mean (ps)
+     - 90.7
+     - 55.1
+     - 67.6
+   * - SRAMs' mean from the registers' mean (ps)
+     - 24.5
+     - 11.2
+     - 16.2
+   * - apb_clk skew (ps)
+     - 62.0
+     - 35.1
+     - 44.6
+   * - apb_clk insertion, latest (ps)
+     - 203.9
+     - 124.7
+     - 153.0
+
+The skew stays over the plan's 100 ps (r15's final database: 168.5 ps
+slow).
+
+Project's checks
+----------------
+
+On the final database and netlist, each run by its ``make`` target:
+
+- ``make vt-mix``: 561 of 167,356 standard cells SLVT (0.34%), limit 28%.
+- ``make check-floorplan-final``: every item passes (keep-out, pins, 16
+  chains of 2,998 to 3,003 flops and one of 258, 45,233 scan flops, macros,
+  routing layers).
+- ``make sources``: 176 VDD and 170 VSS feed points on their own straps.
+- ``make scan-shift``: 16 of 16 chains shift, every bit checked.
+- ``make four-state``: 23 of 23 control outputs known.
+- ``make views`` (each mode's SDC and each corner's model from a session of
+  its own) and its ``views-check``: PASS; the LEF abstract and both models
+  match the netlist's 277 ports, and 371 port slacks agree within 10 ps
+  (worst 0.0 ps) at each corner; output hold (79 ports) and the two reset
+  bounds are not compared, as the check states. ``make views-selftest``
+  fails the broken views as expected.
+
+Power
+-----
+
+``make power POWER_JOBS=4`` on the final database with its SPEF (typical
+corner, 2,678 s beside the sign-off run)::
+
+   window          cycles  internal  switching  leakage    cells     SRAM    total    ratio  limit
+   idle             16000     3.968      3.103    0.312    7.383   4.495*   11.877   12.81%    15%
+   partial load     17577    11.562      9.249    0.294   21.105  39.466*   60.571   36.61%    45%
+   full load        50000    35.240     22.141    0.262   57.643  39.460*   97.103        -      -
+   Static drop, flow's analyzer (scripts/ir_estimate.py) with each window's total power
+   window          power mW    VDD mV    VDD %    VSS mV    VSS %
+   full load          97.10      7.36    1.05%      9.76    1.39%
+   POWER PASS
+
+Both ratios pass (r15: 13.22% and 37.00%). SRAM figures are estimates
+from the macro's typical-only abstract.
+
+Whole sign-off run
 ------------------
 
-The DRC reroute to its end, the final stage and the GDS, ``make flow-timing``, ``make clock-report`` on
-the final database, the project's checks, ``make power``, the views and the
-whole sign-off run.
+``signoff run signoff/ppf.toml --record -j 8`` on the final database,
+started at 18:19 UTC with no pending row (r15's slack and electrical rows
+taken out), 4,617 s to its last check, beside ``make power``, the views, the
+clock report and the netlist simulations::
+
+   PASS  slack        36 of 36 items passed, 2265 s
+   PASS  electrical   13 of 13 items passed, 2255 s
+   PASS  ir           2 of 2 items passed, 2385 s
+   PASS  drc          3 of 3 items passed, 2747 s
+   PASS  routing      6 of 6 items passed, 4617 s
+   SIGNOFF PASS ppf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r15
+     - r16
+   * - setup, SS, functional
+     - met
+     - +3.429 ps (``u_cfg_sync/cfg_set[56]`` to a ``u_linebuf`` clock
+       gate's enable)
+   * - hold, FF, functional
+     - -17.586 ps (3 endpoints)
+     - +1.052 ps (``u_side_unpack/last_above[31]`` to the side macro's
+       ``wd_in[63]``)
+   * - slew at SS
+     - 2 pins over 0.32 ns
+     - worst 0.2788 ns, 0 over
+   * - static drop at full load (137.9 mW)
+     - not ended
+     - VDD 1.6333%, VSS 1.5306% (limit 2.4%)
+   * - routing rules, opens, shorts
+     - not ended
+     - 0, 0 of 169,115 nets, 0
+
+Sign-off's setup and hold figures equal ``make flow-timing``'s to 0.1 ps.
+``runs/signoff.csv`` holds this run's figures.
+
+What was not run
+----------------
+
+- ``make signoff`` as one command on a clean checkout of ``4eb6d0a``: r16
+  was built from an empty build folder by ``make final`` in three sessions
+  whose flow changed between them (``d613f7f`` and ``04cbb2a`` for the last
+  two ECO stages, ``4eb6d0a`` for the DRC reroute); each session resumed by
+  the kept databases' content hashes, which match the tree of
+  ``4eb6d0a``. The project's checks ran one by one, as listed above.
+- The cause of the 310 violations that the local routes held was not
+  found.

@@ -207,18 +207,16 @@ without macros.
      - 0 (router); sign-off's drc passes
      - 
    * - `r16 <r16-repaired-rtl-rebuild.rst>`__
-     - ``ae3ea0d`` (flow ``4bae4f0``, last ECO stage ``d613f7f``)
-     - clean rebuild of the repaired RTL; main routing and the ECO's full
-       reroute each converged to 0; the last ECO stage's local route left
-       311 violations, and ``flow/eco_drc.tcl`` stopped with DRT-1231 after
-       two iterations (554); no final database yet
+     - ``ae3ea0d`` (flow ``4bae4f0``, last ECO stages ``d613f7f`` and
+       ``4eb6d0a``)
+     - clean rebuild of the repaired RTL to the GDS; main routing and the
+       ECO's full reroute each converged to 0; the last ECO stage's local
+       route left 311 violations, a local reroute 310, and a full reroute
+       from the guides 0; whole sign-off run: SIGNOFF PASS (28 passed)
      - 138,311
-     - +5.2 (after the last stage's swaps and sizing, routed parasitics;
-       -88.4 after the full reroute)
-     - 0 (-2,201.6 after the full reroute)
-     - -18.2 ps at the fast corner after the full reroute, mended with 8
-       HB4 cells, not timed again yet
+     - +3.4 (final database; sign-off's slack check +3.429)
      - 0
-     - 311 (router, last ECO stage); 554 after two iterations of the DRC
-       reroute, which then stopped
-     - 
+     - +1.1 ps at the fast corner (sign-off +1.052)
+     - 0
+     - 0 (router); sign-off's routing and drc pass
+     - 30,325 (sign-off)

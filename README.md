@@ -8,63 +8,52 @@ directional filter), and streams the result to the scaler at four samples a
 cycle. It is one flat block, `ppf`, in ASAP7 at 1.0 GHz with 14
 `fakeram_256x128` line-buffer macros.
 
-![Routed layout](runs/r15-route.png)
+![Routed layout](runs/r16-route.png)
 
-The picture is the flow's own view of the final database of run r15 (RTL of
-`31265ae`, flow of `cbb2cd0`; the flow's final report draws it, and it is
+The picture is the flow's own view of the final database of run r16 (RTL of
+`ae3ea0d`, flow of `4eb6d0a`; the flow's final report draws it, and it is
 scaled to 800 pixels with ImageMagick's `convert`): the SRAM columns stand in
 the middle, each channel between them carrying the macros' pins, and the
 keep-out is the empty square at the north-east corner.
 
-**Status: not signed off.** The RTL was repaired after r15 (`ae3ea0d`: the
-edge filter's 14-tap path for steps from 293 to 310, and realignment after a
-cut frame or a lost `pix_in_sof`), so r15's database, the last one taken to a
-GDS and through the whole sign-off run, is of the RTL before the repair. Run
-r16 (`runs/r16-repaired-rtl-rebuild.rst`) rebuilds the repaired RTL from an
-empty build folder with the flow of `d613f7f`. When this status was written
-it had routed clean twice (the main routing in 1 h 06 min and the ECO's full
-reroute, each to 0 violations), and the last ECO stage, which now also sizes
-cells, had taken setup from -88.4 ps to +5.2 ps at the slow corner (routed
-parasitics) and mended hold with 8 delay cells; its local route left 311
-violations. `flow/eco_drc.tcl` routed the 5,841 nets around them again
-(554 violations after two iterations) and then stopped with DRT-1231, for
-which `04cbb2a` adds a retry that has not run yet. r16 has no final
-database, so there is no sign-off verdict, flow timing or power figure
-of the repaired RTL, and the whole sign-off run on r16 remains to be done.
-The flow's ECO stages are part of `make final` and run on every build; no
-ECO script or patch was written for r15's database alone.
+**Status: SIGNOFF PASS on run r16.** Run r16 (`runs/r16-repaired-rtl-rebuild.rst`)
+rebuilt the repaired RTL of `ae3ea0d` from an empty build folder with the
+flow of `4eb6d0a` and took it to the GDS: the main routing and the ECO's
+full reroute each converged to 0 violations; the last ECO stage's threshold
+swaps and sizing took setup from -88.4 ps to +5.2 ps and mended hold with 8
+delay cells, and since its local route left 311 violations that a local
+reroute did not clear (310 after 64 iterations), `flow/eco_drc.tcl` of
+`4eb6d0a` routed the whole block again from the kept guides, to 0
+violations in 48 minutes. The flow's ECO stages are part of `make final`
+and run on every build; no ECO script or patch was written for one
+database alone.
 
-The figures below are r15's final database (RTL of `31265ae`, flow of
-`cbb2cd0`). Its whole sign-off run had given these verdicts when it was
-stopped: 22 passed (lock, size, design, bench, structure, coverage,
-placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl,
-parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack
-and electrical failed, frozen, rebuilt and antenna not applicable; routing,
-ir and power had not ended. `runs/signoff.csv` is still r14's.
+The whole sign-off run on r16's final database (`signoff run
+signoff/ppf.toml --record`, no pending row) gave SIGNOFF PASS: 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record were not
+applicable. The project's own checks pass on the same database (below), and
+`signoff/pending` is empty. r16 was built from an empty build folder by
+`make final` in three sessions, each resuming by the kept databases' content
+hashes, which match the tree of `4eb6d0a`; `make signoff` has not been run
+as one command on a clean checkout. `runs/signoff.csv` holds this run's
+figures.
 
-- Slack: setup +8.2 ps at the slow corner (r14: -37.7 ps); hold -17.6 ps at
-  the fast corner on 3 endpoints: `u_lb_luma_3/u_macro/wd_in[88]` (-17.6),
-  `u_lb_luma_4/u_macro/addr_in[2]` (-2.8) and `dr_chroma[19]/D` (-0.2), the
-  same before and after the last reroute; `7ca5d95` extends the last
-  stage's hold mend to macro inputs.
-- Electrical: 2 pins over the 0.32 ns slew limit at the slow corner
-  (`eco_hold_843134/A` 0.430 ns, `hold31472/Y` 0.421 ns, both on hold cells
-  whose wires the ECO's full reroute laid out after repair); the last ECO
-  stage counted them (FLW-0969) and did not repair them then; `4bae4f0`
-  adds the slew mend to that stage. Every load item and port_buffers pass.
-- Release 1.0 is not made: it waits for a SIGNOFF PASS.
-- Power (`make power`, typical corner, final SPEF): idle 13.22% of full
-  load (limit 15%; r14: 16.76%) and partial load 37.00% (45%), both met; the
-  lighter trunk (`9db14cd`, `6cb2527`) took idle standard-cell power from
-  10.248 to 7.737 mW.
-- Clock tree on the final database (`make clock-report`): 168.5 ps of skew at
-  the slow corner, 112.0 ps at the fast and 132.8 ps at the typical, against
-  the plan's 100 ps (r14: 136.5, 102.8 and 114.6 ps; r10: 706.6 ps); worst
-  register clock slew 56.3 ps at the slow corner; the SRAMs 9.8 ps from the
-  registers; port registers up to 89.8 ps from the mean (project's measure).
-- Passing on r15's final database: the project's `check-floorplan-final`,
+- Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
+  session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
+  hold +10.8 ps at the slow corner and +1.1 ps at the fast; no endpoint
+  below zero, no slew or load miss. Sign-off's slack check passes (36 of 36
+  items) and its electrical check passes (13 of 13).
+- Power (`make power`, typical corner, final SPEF): idle 12.81% of full
+  load (limit 15%) and partial load 36.61% (45%), both met.
+- Clock tree on the final database (`make clock-report CLOCK_STAGE=6_final`):
+  162.0 ps of skew at the slow corner, 116.1 ps at the fast and 132.3 ps at
+  the typical, against the plan's 100 ps (r15: 168.5 ps slow); latest
+  insertion 486.0 ps at the slow corner; worst register clock slew 58.0 ps;
+  the SRAMs 24.5 ps from the registers; port registers up to 90.7 ps from
+  the mean (project's measure). Sign-off's clocks check passes (16 of 16).
+- Passing on r16's final database: the project's `check-floorplan-final`,
   `scan-shift` (16 of 16 chains), `four-state` (23 of 23 control outputs),
-  `vt-mix` (747 of 169,461 cells SLVT, 0.44%), `sources`, and
+  `vt-mix` (561 of 167,356 cells SLVT, 0.34%), `sources`, and
   `views-check` on the hand-off views written from it (every port of the LEF
   and of the SS and FF models matches the netlist; 371 port slacks within 10
   ps of the block's).
@@ -102,21 +91,21 @@ with the same four survivors as before (9, 10, 22 and 26).
 | target (from the requirements) | limit | result | run, commit |
 |---|---|---|---|
 | throughput, sustained workload | at least 1.5 Gsample/s | 3.30 Gsample/s (3.3039) | bench `workload`, RTL, `ae3ea0d` |
-| setup, slow corner, functional mode | no negative slack | +8.2 ps on r15's final database with its SPEF (`make flow-timing`, functional mode, one corner a session); sign-off: SLACK_SETUP. Earlier: r14 -37.7 ps (32 endpoints; flow and sign-off agreed to 0.1 ps), r12 routed before its ECO -272.4 ps, r10 -387.3 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
-| hold, both corners and modes | no negative slack | **not met**: -17.6 ps at the fast corner on 3 endpoints of r15's final database (two SRAM input pins, `u_lb_luma_3/u_macro/wd_in[88]` and `u_lb_luma_4/u_macro/addr_in[2]`, and `dr_chroma[19]/D` at -0.2 ps); +1.4 ps at the slow corner; sign-off: SLACK_HOLD. Earlier: r14 -7.8 ps (2 endpoints), r13 -6.5 ps, r10 -209.1 ps | r15, `make flow-timing STAGE=6_final` at `cbb2cd0` |
-| sign-off checks, whole run | pass | r15 (not ended when written): 22 passed (lock, size, design, bench, structure, coverage, placement, crossings, grid, gatesim, mutants, drc, equiv, lvs, rtl, parasitics, macros, corners, exceptions, constrained, clocks, sdc), slack and electrical failed, frozen, rebuilt and antenna not applicable; routing, ir and power had not ended when this was written (2 h 08 min in); slack fails on hold only (setup met), electrical on 2 slew pins at SS. r14: SIGNOFF FAIL, 26 passed; r10: eight checks open | r15, `signoff run --record` on `cbb2cd0`'s flow, started with both pending rows taken out |
-| detailed routing (router's own count) | no violation | 0 after the main routing (2 h 00 min, 12 threads, peak 45.9 GB), 0 after the ECO's full reroute (1 h 53 min), 16 after the last ECO stage's local route and 0 after `flow/eco_drc.tcl` routed the 384 nets around them again (1 h 07 min); r10: 61,274 after one iteration; sign-off's drc and lvs pass on r15, its routing check had not ended when written | r15, flow `cbb2cd0` |
-| setup and hold, signed off | no negative slack | **not met**: sign-off's slack check on r15: setup met at every corner, hold -17.586 ps at FF on 3 endpoints in both modes (total -20.54 ps), the same as `make flow-timing` | r15, `signoff run` (slack) |
-| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | **not met**: 168.5 ps slow, 112.0 ps fast, 132.8 ps typical on r15's final database with its SPEF; latest insertion 508.8 ps slow; no register clock pin over 60 ps (worst 56.3 ps slow); the SRAMs 9.8 ps from the registers; port registers up to 89.8 ps from the mean (project's measure). r14: 136.5 ps slow; r10: 706.6 ps; sign-off's clocks check passes on r15 (16 of 16 items) | r15, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
-| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,997 to 3,003 flops and one of 258 (45,230 scan flops); `check-floorplan-final` passes | r15 |
-| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r15 |
-| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r15 |
-| SLVT share | at most 28% of cells | 747 of 169,461 cells (0.44%) on the final netlist | `make vt-mix`, r15 |
-| cells | about 50,000 planned; sign-off ceiling 150,000 | 139,234 synthesized, 169,461 on r15's final netlist (tree, repair and hold cells) | r15, `31265ae` |
-| outline | 3:2 at 54% | 358.452 x 238.950 um, 55.02% at the floorplan (`check-floorplan-final`) | r15 |
-| static IR drop | 3% at 1.25 x full load (2.4% at full load) | sign-off's ir check on r15 had not ended when written; the flow's analyzer with `make power`'s windows on r15: 1.03% / 1.40% full, 0.85% / 0.79% partial, 0.38% / 0.36% idle. r14: sign-off 1.62% and 1.56%; r10: 2.95% and 2.93% | r15, `signoff run` (ir), `make power` |
-| idle standard-cell power | at most 15% of full load | 13.22% (7.737 of 58.509 mW) on r15's final database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r14: 16.76%, not met | r15, `make power` |
-| partial-load standard-cell power | at most 45% of full load | 37.00% (21.651 of 58.509 mW), same database; SRAMs 39.466 mW more (estimate, as above). r14: 39.67% | r15, `make power` |
+| setup, slow corner, functional mode | no negative slack | +3.4 ps on r16's final database with its SPEF (`make flow-timing`, functional mode, one corner a session); sign-off's slack check +3.429 ps (SS, functional). Earlier: r15 +8.2 ps, r14 -37.7 ps, r10 -387.3 ps | r16, `make flow-timing STAGE=6_final` at `4eb6d0a` |
+| hold, both corners and modes | no negative slack | +1.1 ps at the fast corner and +10.8 ps at the slow corner on r16's final database; sign-off's slack check +1.052 ps (FF, functional), both modes met. Earlier: r15 -17.6 ps (3 endpoints), r14 -7.8 ps, r10 -209.1 ps | r16, `make flow-timing STAGE=6_final` at `4eb6d0a` |
+| sign-off checks, whole run | pass | SIGNOFF PASS on r16: 28 passed (lock, size, design, bench, structure, coverage, crossings, lvs, power, grid, parasitics, electrical, slack, corners, gatesim, ir, placement, rtl, equiv, drc, mutants, exceptions, constrained, clocks, sdc, macros, routing, goals); frozen, antenna, rebuilt, levels, faults and record not applicable; 4,617 s. r15: slack and electrical failed; r14: SIGNOFF FAIL, 26 passed | r16, `signoff run --record` at `4eb6d0a`'s flow, with no pending row |
+| detailed routing (router's own count) | no violation | 0 after the main routing (1 h 06 min, 12 threads, peak 47.4 GB) and after the ECO's full reroute (about 1 h 02 min); 311 after the last ECO stage's local route, 310 after a local reroute of the 5,841 nets around them, and 0 after `flow/eco_drc.tcl` of `4eb6d0a` routed the whole block again from the guides (48 min); sign-off's routing check passes on r16 (0 rule violations, 0 of 169,115 signal nets open, 0 shorts), and so do drc and lvs | r16, flow `4eb6d0a` |
+| setup and hold, signed off | no negative slack | sign-off's slack check on r16 passes, 36 of 36 items (both modes, every corner); r15: hold -17.586 ps at FF | r16, `signoff run` (slack) |
+| clock skew at the registers, core_clk | under 100 ps (the plan's budget) | **not met**: 162.0 ps slow, 116.1 ps fast, 132.3 ps typical on r16's final database with its SPEF; latest insertion 486.0 ps slow; no register clock pin over 60 ps (worst 58.0 ps slow); the SRAMs 24.5 ps from the registers; port registers up to 90.7 ps from the mean (project's measure). r15: 168.5 ps slow; r10: 706.6 ps; sign-off's clocks check passes on r16 (16 of 16 items) | r16, `make clock-report CLOCK_STAGE=6_final`, `signoff run` (clocks) |
+| scan chains | 16, balanced within 10, chain 15 apb_clk | 15 chains of 2,998 to 3,003 flops and one of 258 (45,233 scan flops); `check-floorplan-final` passes | r16 |
+| scan shift simulation | every chain | 16 of 16 chains shift on the final netlist, every bit checked | `make scan-shift`, r16 |
+| four-state simulation | no control output unknown after reset | 23 of 23 control outputs known in every sampled cycle, final netlist | `make four-state`, r16 |
+| SLVT share | at most 28% of cells | 561 of 167,356 cells (0.34%) on the final netlist | `make vt-mix`, r16 |
+| cells | about 50,000 planned; sign-off ceiling 150,000 | 138,311 synthesized, 167,356 on r16's final netlist (tree, repair and hold cells); sign-off's size check passes | r16, `ae3ea0d` |
+| outline | 3:2 at 54% | 358.452 x 238.950 um (fixed with the RTL); `check-floorplan-final` passes on r16 | r16 |
+| static IR drop | 3% at 1.25 x full load (2.4% at full load) | sign-off's ir check on r16 passes: 1.63% on VDD and 1.53% on VSS at full load (137.9 mW, workload); the flow's analyzer with `make power`'s windows on r16: 1.05% / 1.39% full, 0.87% / 0.83% partial, 0.41% / 0.41% idle. r15: flow's analyzer 1.03% / 1.40% full; r14: sign-off 1.62% and 1.56% | r16, `signoff run` (ir), `make power` |
+| idle standard-cell power | at most 15% of full load | 12.81% (7.383 of 57.643 mW) on r16's final database with its SPEF, typical corner, full load over the 50,000-cycle window; SRAMs 4.495 mW more (estimate, every clocked cycle charged as an access). r15: 13.22%; r14: 16.76%, not met | r16, `make power` |
+| partial-load standard-cell power | at most 45% of full load | 36.61% (21.105 of 57.643 mW), same database; SRAMs 39.466 mW more (estimate, as above). r15: 37.00% | r16, `make power` |
 | bench on the RTL | every run passes | 12 of 12 (`make bench`; sign-off's bench check, 16 of 16 items) | `make ci` on a clean clone of `a1a2f48` (RTL of `ae3ea0d`) |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | `make ci` on `a1a2f48` |
 | mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), survivors 9, 10, 22 and 26 (doc/testbench.rst) | `make ci` on `a1a2f48` |
