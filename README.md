@@ -36,7 +36,10 @@ applicable. The project's own checks pass on the same database (below), and
 `make final` in three sessions, each resuming by the kept databases' content
 hashes, which match the tree of `4eb6d0a`; `make signoff` has not been run
 as one command on a clean checkout. `runs/signoff.csv` holds this run's
-figures.
+figures. Release 1.0 is not tagged yet: it waits for that `make signoff` from
+a clean checkout with an empty build folder (about six and a half hours by
+r16's stage times) and `make views` after it, whose figures are then
+compared with this README.
 
 - Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
   session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
@@ -144,7 +147,9 @@ ci` or to what it builds between them, so the difference is the machine that
 ran it. `.ci/run` on a clean clone of `a1a2f48` on this machine, with an
 empty HOME and beside a flow run's placement and tree, took 20 min 48 s, and
 on a clean clone of `ba5ef62` with the machine otherwise idle 17 min 11 s
-(flow to global placement 870 s, function checks 1,025 s beside it). `make ci` on `2530551` in
+(flow to global placement 870 s, function checks 1,025 s beside it). On a clean
+clone of `3fd9d27` (empty HOME, at lower priority beside a sign-off run on
+12 cores) it passed in 1,192 s, 12 of 12 steps. `make ci` on `2530551` in
 a fresh work tree with an empty build folder on this machine
 (`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs running) took 1,218 s: the
 flow through global placement 1,056 s, the function checks 1,218 s beside it
