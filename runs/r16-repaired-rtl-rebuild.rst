@@ -395,6 +395,14 @@ clock report and the netlist simulations::
 Sign-off's setup and hold figures equal ``make flow-timing``'s to 0.1 ps.
 ``runs/signoff.csv`` holds this run's figures.
 
+``signoff run signoff/ppf.toml --release -j 12 --out build/signoff/release``
+on the same database from 19:40 UTC (4,152 s to its routing check, beside a
+CI check at lower priority) applied the release bars and compared the
+figures with ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ppf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 

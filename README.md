@@ -36,7 +36,9 @@ applicable. The project's own checks pass on the same database (below), and
 `make final` in three sessions, each resuming by the kept databases' content
 hashes, which match the tree of `4eb6d0a`; `make signoff` has not been run
 as one command on a clean checkout. `runs/signoff.csv` holds this run's
-figures. Release 1.0 is not tagged yet: it waits for that `make signoff` from
+figures, and a second run with the release bars (`--release`) on the same
+database also gave SIGNOFF PASS (29 passed, its figures equal to that
+file's). Release 1.0 is not tagged yet: it waits for that `make signoff` from
 a clean checkout with an empty build folder (about six and a half hours by
 r16's stage times) and `make views` after it, whose figures are then
 compared with this README.
