@@ -173,9 +173,10 @@ database against 100 ps).
      - On a count error the frame is aborted everywhere but the output queue
        and counts as finished; the scaler sees a short frame ended by the next
        ``pix_out_sof``. A frame cut with most of its records unused, or one
-       that loses its ``pix_in_sof``, fills the record queue; the source may
-       then offer the next ``pix_in_sof``, and the pairing waits for the next
-       ``side_in_sof`` rather than dropping that frame.
+       that loses its ``pix_in_sof``, fills the record queue; the source's next
+       ``pix_in_sof``, which the ordering rule lets it offer then, ends the
+       wait, and the pairing waits for the next ``side_in_sof`` rather than
+       dropping that frame.
      - Bench run ``resync`` (one beat short, one record missing) passes in
        r10. Bench run ``realign`` (a frame cut after its first beat, a lost
        ``pix_in_sof``, a frame with only its ``side_in_sof`` record) passes

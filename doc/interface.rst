@@ -185,7 +185,8 @@ therefore never deadlocks.
 
 A source must not offer ``pix_in_sof`` before the block has accepted the same
 frame's ``side_in_sof`` record, unless the record port is holding back one of
-its records (``side_in_valid`` high and ``side_in_ready`` low). It must give
+its records (``side_in_valid`` high and ``side_in_ready`` low). A source must
+not wait for ``side_in_ready`` before it offers ``pix_in_sof``. It must give
 both the same 4-bit frame tag, counting up by one from frame to frame. The
 record's tag is in bits 63:60 of the record that carries ``side_in_sof``.
 Every record of a frame is used before the frame's last strip enters the
@@ -326,10 +327,9 @@ next ``pix_in_sof`` is taken (rule 2), and the unused records of a cut frame
 are only discarded at its abort. Until then the queue can fill and hold
 ``side_in_ready`` low. This happens after a frame is cut with more than about
 24 of its records unused, after a frame of more than 26 records loses its
-``pix_in_sof``, or after a source has broken the ordering rule. A source that
-keeps the rule then offers its next ``pix_in_sof``, which ends the wait, while
-a source that waits for ``side_in_ready`` before it offers ``pix_in_sof``
-stops.
+``pix_in_sof``, or after a source has broken the ordering rule. The source's
+next ``pix_in_sof``, which the ordering rule lets it offer then, ends the
+wait.
 
 From the abort on, the aborted frame's data is discarded everywhere but in the
 four-beat output queue and the output register. The scaler therefore sees a

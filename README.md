@@ -83,7 +83,7 @@ keeps the rate; the last two mend faults that directed bench cases found:
 | `799d642` | `u_linebuf` | r10's worst setup path at SS (-387 ps, `dw_part[1]` to `cm_wdata[114]`, 1.1 ns of data delay through a select decoded and fanned out to the SRAM write words); the write-row and beat selects are registered a cycle early, one copy per 40-bit group |
 | `31265ae` | `u_linebuf` | r12's worst setup path on the routed database (-272.4 ps at SS, a clock-gating check): `u_cdef_filter/out_valid` crossed the core and decoded the deringed-row write enables of the bank clock gates in the same cycle; the final stream is registered where it enters the line buffer (one beat, full rate) |
 | `ae3ea0d` | `ppf_edge_filter` (both passes) | the directed edge frames of bench run `sizes` read p0 and q0 256 off for steps from 293 to 310 on the 14-tap filter: `7 (p0 - q0)` and its high part were sized for steps up to 278; both are one bit wider |
-| `ae3ea0d` | `u_side_unpack`, `u_frame_ctrl` | bench run `realign`: a cut frame or a lost `pix_in_sof` stopped both streams, and a frame aborted before its own `pix_in_sof` entered the vertical pass counted twice; the ordering rule allows an early `pix_in_sof` while the record port is stalled, the pairing waits for the next `side_in_sof` after an abort or a dropped record frame, and the aborted state discards the frame's own `pix_in_sof` |
+| `ae3ea0d` | `u_side_unpack`, `u_frame_ctrl` | bench run `realign`: a cut frame or a lost `pix_in_sof` stopped both streams, and a frame aborted before its own `pix_in_sof` entered the vertical pass counted twice; the ordering rule has the source offer `pix_in_sof` early while the record port is stalled, without waiting for `side_in_ready`, the pairing waits for the next `side_in_sof` after an abort or a dropped record frame, and the aborted state discards the frame's own `pix_in_sof` |
 
 Run r09 was built from the RTL before them, run r10 from `5286efc`, run r12
 from `799d642`, runs r13 to r15 from `31265ae`, and run r16 from `ae3ea0d`.
