@@ -77,7 +77,17 @@ foreach inst [$block getInsts] {
     set driver [[[$cell findITerm A] getNet] getFirstOutput]
   }
 }
-set enable_flops [lsort -unique $enable_flops]
+
+# Sort by name
+# The handles are pointer strings, whose order changes from run to run and with it the end of chain 0.
+set by_name [dict create]
+foreach inst $enable_flops {
+  dict set by_name [$inst getName] $inst
+}
+set enable_flops {}
+foreach name [lsort [dict keys $by_name]] {
+  lappend enable_flops [dict get $by_name $name]
+}
 if { [llength $enable_flops] == 0 } {
   utl::error FLW 946 "Found no enable flop of a root clock gate"
 }

@@ -59,7 +59,15 @@ foreach inst [$block getInsts] {
   $enable connect $scan_enable
   incr gates
 }
-foreach tie [lsort -unique $ties] {
+
+# Remove the freed ties in name order
+# The handles are pointer strings, whose order changes from run to run and with it the order of later objects.
+set ties_by_name [dict create]
+foreach tie $ties {
+  dict set ties_by_name [$tie getName] $tie
+}
+foreach name [lsort [dict keys $ties_by_name]] {
+  set tie [dict get $ties_by_name $name]
   set net [[$tie findITerm L] getNet]
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     odb::dbInst_destroy $tie
