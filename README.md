@@ -43,6 +43,18 @@ a clean checkout with an empty build folder (about six and a half hours by
 r16's stage times) and `make views` after it, whose figures are then
 compared with this README.
 
+Since r16, the scan stitch (`flow/scan_stitch.tcl`, `flow/scan_swap.tcl`)
+orders chain 0's six root-gate enable flops and the freed tie cells by
+instance name (`7bb2942`). Before, their order followed the tool's object
+handles, which change between build folders: a clean build of r16's flow
+in another folder linked two of those flops the other way round, and from
+placement on every stage differed from r16 (first routing iteration 46,951
+violations against r16's 46,753). Two stitches of one placed database in
+one folder gave the same nets with either order. r16's figures were made
+with the earlier order; the release build is of `7bb2942` or later. Only
+the placement stages were compared between folders; whether the later
+stages repeat exactly across folders has not been checked.
+
 - Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
   session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
   hold +10.8 ps at the slow corner and +1.1 ps at the fast; no endpoint
