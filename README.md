@@ -49,11 +49,14 @@ instance name (`7bb2942`). Before, their order followed the tool's object
 handles, which change between build folders: a clean build of r16's flow
 in another folder linked two of those flops the other way round, and from
 placement on every stage differed from r16 (first routing iteration 46,951
-violations against r16's 46,753). Two stitches of one placed database in
-one folder gave the same nets with either order. r16's figures were made
-with the earlier order; the release build is of `7bb2942` or later. Only
-the placement stages were compared between folders; whether the later
-stages repeat exactly across folders has not been checked.
+violations against r16's 46,753). r16's figures were made with the
+earlier order. At `7bb2942`, the release build (run r17) and `.ci/run` on a
+clean clone in another folder wrote byte-identical synthesized and globally
+placed databases; a stitch of r17's globally placed database in a third
+folder equalled the CI run's stitched copy byte for byte; and `make cts`
+(8 threads) run on in the CI folder gave databases byte-identical to r17's
+from `3_4_place_resized` to `4_cts`. Global routing and the later stages
+were not compared between folders.
 
 - Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
   session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
@@ -154,16 +157,18 @@ It runs the reference model's tests, and then these side by side:
 
 It ends with a line `N passed, M failed`.
 
-CI's run of `.ci/run` on a clean checkout of the last landing (`87b0f38`)
-passed in 2,340 s (39 minutes), over the requirements' aim of 20 minutes; on
-`76057b0` it took 2,480 s and on `60d062b` 1,203 s, with no change to `make
+CI's run of `.ci/run` on a clean checkout of the landing `8fd6193` passed
+in 1,011 s; on `87b0f38` it took 2,340 s (39 minutes), over the
+requirements' aim of 20 minutes; on `76057b0` it took 2,480 s and on `60d062b` 1,203 s, with no change to `make
 ci` or to what it builds between them, so the difference is the machine that
 ran it. `.ci/run` on a clean clone of `a1a2f48` on this machine, with an
 empty HOME and beside a flow run's placement and tree, took 20 min 48 s, and
 on a clean clone of `ba5ef62` with the machine otherwise idle 17 min 11 s
 (flow to global placement 870 s, function checks 1,025 s beside it). On a clean
 clone of `3fd9d27` (empty HOME, at lower priority beside a sign-off run on
-12 cores) it passed in 1,192 s, 12 of 12 steps. `make ci` on `2530551` in
+12 cores) it passed in 1,192 s, 12 of 12 steps, and on a clean clone of
+`7bb2942` (the same way, beside the release build's synthesis and placement
+on 8 cores) in 1,209 s, 12 of 12 steps. `make ci` on `2530551` in
 a fresh work tree with an empty build folder on this machine
 (`FLOW_CORES=6`, `FUNCTION_CORES=4`, other jobs running) took 1,218 s: the
 flow through global placement 1,056 s, the function checks 1,218 s beside it
