@@ -39,8 +39,8 @@ as one command on a clean checkout. `runs/signoff.csv` holds this run's
 figures, and a second run with the release bars (`--release`) on the same
 database also gave SIGNOFF PASS (29 passed, its figures equal to that
 file's). Release 1.0 is not tagged yet: it waits for that `make signoff` from
-a clean checkout with an empty build folder (about six and a half hours by
-r16's stage times) and `make views` after it, whose figures are then
+a clean checkout with an empty build folder (about seven hours by r16's
+and r17's stage times) and `make views` after it, whose figures are then
 compared with this README.
 
 Since r16, the scan stitch (`flow/scan_stitch.tcl`, `flow/scan_swap.tcl`)
@@ -57,6 +57,19 @@ folder equalled the CI run's stitched copy byte for byte; and `make cts`
 (8 threads) run on in the CI folder gave databases byte-identical to r17's
 from `3_4_place_resized` to `4_cts`. Global routing and the later stages
 were not compared between folders.
+
+Run r17 (`runs/r17-release-build.rst`) is that `make signoff` on a clean
+clone of `7bb2942` with an empty build folder. The main routing and the
+ECO's full reroute each converged to 0 violations, and after the reroute
+setup was +10.6 ps at the slow corner (r16: -88.4 ps) and hold -1.7 ps at
+the fast, which the last ECO stage mended with 4 delay cells. That stage's
+local route stood at 67 violations, and the build was stopped in the route
+mend's first local attempt around them, at the end of the working session
+(5 h 45 min after it started). r17 has no final database, sign-off result
+or views yet; release 1.0 is not tagged, and r16's figures below stand. The
+whole command takes longer than one working session from an empty build
+folder, so it resumes from the kept databases where the build folder
+survives.
 
 - Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
   session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
