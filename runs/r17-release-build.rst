@@ -121,8 +121,8 @@ memory full (46 GB) and 7 GB of swap in use.
 The route ran 47 iterations of up to 64 and stood at 67 violations from its
 sixth on (224, 85, 81, 69, 69, then 67 in each): 25 shorts, 20 metal
 spacing, 18 end-of-line keep-outs, 2 end-of-line spacing and 2 cut spacing
-(``reports/5_6_eco_drc.rpt``). The stage wrote its database at 03:50 UTC,
-after 1 h 23 min.
+(``reports/5_6_eco_drc.rpt``). The stage wrote its database at 03:42 UTC,
+1 h 15 min after the ECO routing's.
 
 Route mend
 ----------
@@ -133,24 +133,36 @@ local mend (100), and started its first local attempt::
    [INFO FLW-0948] The last ECO stage's route left 67 violations
    [INFO FLW-0959] Attempt 1: the wires of 790 nets within 1.0 um of 67 violations are destroyed and routed again
 
-The attempt's first iteration left 2,104 violations, and its later
-iterations were running when this record was written. The stage makes up
-to three local attempts and stops the flow (FLW-949) if violations are left
-after the third; in r16 one local attempt around 311 violations left 310,
-and a full reroute from the guides left none.
+The attempt's iterations left 2,104, 101, 39, 2, 2 and 0 violations::
+
+   [INFO FLW-0991] Attempt 1 left 0 violations
+
+and the stage wrote ``5_route.odb`` at 04:28 UTC, 46 minutes after it started
+(1,184,746 um, 1,713,117 vias). Unlike r16's 311, the 67 violations here
+cleared with one local attempt, so no full reroute was needed.
+
+Final stage
+-----------
+
+The final stage filled and merged the layout and wrote ``6_final.odb``,
+``6_final.v``, ``6_final.spef`` and ``6_final.gds`` between 04:29 and 04:43
+UTC (its report 13 min 36 s). Its report counts 14 macros, 45,233 flops,
+5,245 clock gates and 29,630 timing repair buffers, with 0 errors.
+``runs/r17-route.png`` is the report's drawing of the final database
+(``final_all``), scaled to 800 pixels with ImageMagick's ``convert``.
 
 Where the build stands
 ----------------------
 
-The build was stopped in the route mend's first local attempt, at about
-05:00 UTC, by the end of the working session; it had run 5 h 45 min. The
-databases through ``5_6_eco_vt`` are kept in this build folder, and a
-``make signoff`` in the same clone starts again from the route mend, the
-first stage whose database is missing. The route mend, the final stage, the
-whole sign-off run, the project's own checks and ``make views`` have not
-run on r17, so r17 has no final figures, no SIGNOFF result and no views, and
-release 1.0 is not tagged. From an empty build folder the whole command
-takes longer than one working session: r17 needed 4 h 34 min from synthesis
-to the last ECO stage's database, and by r16's times the route mend's full
-reroute (48 min), the final stage and the whole sign-off run (77 min) add
-about two and a half hours, more where local attempts come first.
+``make signoff`` then started the whole sign-off run at 04:43 UTC; the
+build was stopped in it at about 04:50 UTC by the end of the working
+session, about 5 h 34 min after it started. In this clone, sign-off's lock check
+reported itself not applicable (nothing was compared), where r16's run in
+the working checkout passed it. The sign-off run, the project's own checks,
+``make flow-timing`` and ``make views`` have not run on r17's final
+database, so r17 has no signed-off figures, no SIGNOFF result and no views,
+and release 1.0 is not tagged. The final database and every earlier one are
+kept in this build folder, so a ``make signoff`` in the same clone starts
+again with the sign-off run. From an empty build folder the command takes
+longer than one working session: r17 reached its final GDS in 5 h 27 min,
+and r16's whole sign-off run took 77 minutes more.

@@ -224,13 +224,15 @@ without macros.
      - ``ae3ea0d`` (flow ``7bb2942``)
      - ``make signoff`` on a clean clone with an empty build folder; main
        routing and the ECO's full reroute each converged to 0; the last ECO
-       stage's local route stood at 67 violations; stopped in the route
-       mend's first local attempt (not ended)
+       stage's local route stood at 67 violations, cleared by one local
+       attempt; final GDS written; stopped in the whole sign-off run (not
+       ended)
      - 138,311
-     - +10.6 (after the ECO's reroute, its extraction; no final database)
+     - +10.6 (after the ECO's reroute, its extraction; final database not
+       timed)
      - 0
      - -1.7 ps at the fast corner after the ECO's reroute, before the last
        ECO stage's 4 delay cells
      - 0
-     - 67 after the last ECO stage's local route; route mend not ended
+     - 0 (router, after the route mend's local attempt)
      - 

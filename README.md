@@ -63,13 +63,14 @@ clone of `7bb2942` with an empty build folder. The main routing and the
 ECO's full reroute each converged to 0 violations, and after the reroute
 setup was +10.6 ps at the slow corner (r16: -88.4 ps) and hold -1.7 ps at
 the fast, which the last ECO stage mended with 4 delay cells. That stage's
-local route stood at 67 violations, and the build was stopped in the route
-mend's first local attempt around them, at the end of the working session
-(5 h 45 min after it started). r17 has no final database, sign-off result
-or views yet; release 1.0 is not tagged, and r16's figures below stand. The
-whole command takes longer than one working session from an empty build
-folder, so it resumes from the kept databases where the build folder
-survives.
+local route stood at 67 violations, which the route mend's first local
+attempt cleared, and the final stage wrote the GDS 5 h 27 min after the
+start (`runs/r17-route.png`). The build was stopped at the end of the
+working session in the whole sign-off run, which had just started; r17 has
+no sign-off result, signed-off figures or views, release 1.0 is not tagged,
+and r16's figures below stand. The whole command takes longer than one
+working session from an empty build folder, so it resumes from the kept
+databases where the build folder survives.
 
 - Slack (`make flow-timing STAGE=6_final`, functional mode, one corner a
   session): setup +3.4 ps at the slow corner and +254.0 ps at the fast;
